@@ -99,3 +99,10 @@ against = "pin"
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 50.0
+
+# OUTLINE AT RTL FREEZE
+# Die 2,930 um square around a 2,220 um core: 52% utilization of the frozen RTL's routed cells and banks.
+[[goal]]
+figure = "die_area_um2"
+min = 8576000.0
+max = 8594000.0

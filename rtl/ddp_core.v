@@ -32,13 +32,15 @@ module ddp_core #(
     wire                 half_phase;
     wire                 bist_clk;
     wire                 rst_clk_n;
-    wire                 core_rst_n;
+    wire                 core_rst_n;       // position tracker and report path
+    wire [2:0]           channel_rst_n;
     wire                 rst_half_q_n;
     wire                 rst_clk_fall_n;
     wire                 fifo_rd_rst_n;
     wire                 fifo_wr_rst_n;
     wire                 core_hold_next;
     reg                  core_run;
+    reg [2:0]            channel_run;
     reg                  adc_run;
 
     // SAMPLE PATH
@@ -154,6 +156,27 @@ module ddp_core #(
     end
 
     assign core_rst_n = test_mode ? rst_n : core_run;
+
+    // CHANNEL RESET COPIES
+    // Each channel strip takes the datapath reset from its own copy of core_run, which is
+    // placed among the strip's registers. One register for the whole die missed recovery
+    // on its far loads. Each copy is a block of its own with keep, so that synthesis does
+    // not merge the copies back into core_run.
+    genvar copy;
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_channel_run
+            (* keep *)
+            always @(posedge clk or negedge rst_clk_n) begin
+                if (!rst_clk_n) begin
+                    channel_run[copy] <= 1'b0;
+                end else begin
+                    channel_run[copy] <= !core_hold_next;
+                end
+            end
+
+            assign channel_rst_n[copy] = test_mode ? rst_n : channel_run[copy];
+        end
+    endgenerate
 
     // The report output flops take the chip reset alone. A core reset reaches them
     // through the serializer's beat register, so the port still changes only a
@@ -292,7 +315,7 @@ module ddp_core #(
         .CHANNEL (0)
     ) u_ch0 (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (channel_rst_n[0]),
         .bist_rst_n        (rst_clk_n),
         .scan_en           (scan_en),
         .sweep_busy        (sweep_busy[0]),
@@ -335,7 +358,7 @@ module ddp_core #(
         .CHANNEL (1)
     ) u_ch1 (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (channel_rst_n[1]),
         .bist_rst_n        (rst_clk_n),
         .scan_en           (scan_en),
         .sweep_busy        (sweep_busy[1]),
@@ -378,7 +401,7 @@ module ddp_core #(
         .CHANNEL (2)
     ) u_ch2 (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (channel_rst_n[2]),
         .bist_rst_n        (rst_clk_n),
         .scan_en           (scan_en),
         .sweep_busy        (sweep_busy[2]),

@@ -84,7 +84,10 @@ module register_file #(
     wire [15:0]  counter_event;
     wire [511:0] counts;            // 32 bits a counter, see counter_event
     wire [95:0]  channel_read;
+    reg  [31:0]  result_value;
     reg  [31:0]  result_read;
+    reg  [31:0]  global_value;
+    reg  [31:0]  global_read;
 
     genvar index;
 
@@ -252,6 +255,7 @@ module register_file #(
             reg  [59:0]          coeff_padded;
             wire [15:0]          channel_baseline;
             reg  [31:0]          read_value;
+            reg  [31:0]          read_sample;
             integer              tap;
 
             assign write_channel = write_valid && (write_addr[6:4] == index + 1);
@@ -318,58 +322,85 @@ module register_file #(
                 endcase
             end
 
-            assign channel_read[32*index +: 32] = read_value;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_sample <= 32'd0;
+                end else begin
+                    read_sample <= read_value;
+                end
+            end
+
+            assign channel_read[32*index +: 32] = read_sample;
         end
     endgenerate
 
-    // READ MUX
+    // READ STAGE
+    // Read values are registered per group, next to their sources, to split the
+    // path across the core. read_data is valid two cycles after read_addr changes.
     always @(*) begin
         case (read_addr[3:0])
-            4'h8: result_read = {result_fail[0], 22'd0, result_addr[8:0]};
-            4'h9: result_read = {result_fail[1], 22'd0, result_addr[17:9]};
-            4'hA: result_read = {result_fail[2], 22'd0, result_addr[26:18]};
-            4'hB: result_read = {result_fail[3], 22'd0, result_addr[35:27]};
-            4'hC: result_read = {result_fail[4], 22'd0, result_addr[44:36]};
-            4'hD: result_read = {result_fail[5], 22'd0, result_addr[53:45]};
-            4'hE: result_read = {result_fail[6], 22'd0, result_addr[62:54]};
-            4'hF: result_read = {result_fail[7], 22'd0, result_addr[71:63]};
-            4'h0: result_read = {result_fail[8], 22'd0, result_addr[80:72]};
-            4'h1: result_read = {result_fail[9], 22'd0, result_addr[89:81]};
-            4'h2: result_read = {result_fail[10], 22'd0, result_addr[98:90]};
-            default: result_read = 32'd0;
+            4'h8: result_value = {result_fail[0], 22'd0, result_addr[8:0]};
+            4'h9: result_value = {result_fail[1], 22'd0, result_addr[17:9]};
+            4'hA: result_value = {result_fail[2], 22'd0, result_addr[26:18]};
+            4'hB: result_value = {result_fail[3], 22'd0, result_addr[35:27]};
+            4'hC: result_value = {result_fail[4], 22'd0, result_addr[44:36]};
+            4'hD: result_value = {result_fail[5], 22'd0, result_addr[53:45]};
+            4'hE: result_value = {result_fail[6], 22'd0, result_addr[62:54]};
+            4'hF: result_value = {result_fail[7], 22'd0, result_addr[71:63]};
+            4'h0: result_value = {result_fail[8], 22'd0, result_addr[80:72]};
+            4'h1: result_value = {result_fail[9], 22'd0, result_addr[89:81]};
+            4'h2: result_value = {result_fail[10], 22'd0, result_addr[98:90]};
+            default: result_value = 32'd0;
         endcase
     end
 
+    // global registers and EVICTIONS_N
+    always @(*) begin
+        global_value = 32'd0;
+        if (read_addr[6]) begin
+            case (read_addr[3:0])
+                4'h0: global_value = counts[32*12 +: 32];
+                4'h1: global_value = counts[32*13 +: 32];
+                4'h2: global_value = counts[32*14 +: 32];
+                default: global_value = 32'd0;
+            endcase
+        end else begin
+            case (read_addr[3:0])
+                4'h0: global_value = CHIP_ID;
+                4'h1: global_value = {30'd0, adc_reset, core_reset};
+                4'h2: global_value = {26'd0, bist_refused_flag, bist_pass_flag, bist_done_flag, bist_running, position_valid, core_busy};
+                4'h3: global_value = {28'd0, irq_status};
+                4'h4: global_value = {28'd0, irq_enable};
+                4'h5: global_value = {25'd0, cfg_angle_window};
+                4'h6: global_value = {28'd0, cfg_track_window};
+                4'h7: global_value = {position_track, position_angle};
+                4'h9: global_value = counts[32*15 +: 32];
+                4'hA: global_value = {22'd0, queue_level};
+                4'hB: global_value = TAPS;
+                default: global_value = 32'd0;
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_read <= 32'd0;
+            global_read <= 32'd0;
+        end else begin
+            result_read <= result_value;
+            global_read <= global_value;
+        end
+    end
+
+    // READ MUX
     always @(*) begin
         read_data = 32'd0;
         case (read_addr[6:4])
-            3'd0: begin
-                case (read_addr[3:0])
-                    4'h0: read_data = CHIP_ID;
-                    4'h1: read_data = {30'd0, adc_reset, core_reset};
-                    4'h2: read_data = {26'd0, bist_refused_flag, bist_pass_flag, bist_done_flag, bist_running, position_valid, core_busy};
-                    4'h3: read_data = {28'd0, irq_status};
-                    4'h4: read_data = {28'd0, irq_enable};
-                    4'h5: read_data = {25'd0, cfg_angle_window};
-                    4'h6: read_data = {28'd0, cfg_track_window};
-                    4'h7: read_data = {position_track, position_angle};
-                    4'h9: read_data = counts[32*15 +: 32];
-                    4'hA: read_data = {22'd0, queue_level};
-                    4'hB: read_data = TAPS;
-                    default: read_data = 32'd0;
-                endcase
-            end
+            3'd0: read_data = global_read;
             3'd1: read_data = channel_read[31:0];
             3'd2: read_data = channel_read[63:32];
             3'd3: read_data = channel_read[95:64];
-            3'd4: begin
-                case (read_addr[3:0])
-                    4'h0: read_data = counts[32*12 +: 32];
-                    4'h1: read_data = counts[32*13 +: 32];
-                    4'h2: read_data = counts[32*14 +: 32];
-                    default: read_data = (read_addr[3]) ? result_read : 32'd0;
-                endcase
-            end
+            3'd4: read_data = (read_addr[3]) ? result_read : global_read;
             3'd5: read_data = (read_addr[3:2] == 2'b00) ? result_read : 32'd0;
             default: read_data = 32'd0;
         endcase

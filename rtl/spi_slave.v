@@ -37,6 +37,7 @@ module spi_slave (
     reg         read_seen;
     reg         write_seen;
     reg         read_pending;
+    reg         read_ready;
     reg  [31:0] read_hold;
     reg         read_ack;
     wire        read_strobe;
@@ -174,15 +175,21 @@ module spi_slave (
     end
 
     // READ ANSWER
+    // The register file samples its read values a cycle after read_addr
+    // changes, so the hold register waits a second cycle for them.
     always @(posedge clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
             read_pending <= 1'b0;
+            read_ready <= 1'b0;
             read_hold <= 32'd0;
             read_ack <= 1'b0;
-        end else if (read_pending) begin
-            read_pending <= 1'b0;
+        end else if (read_ready) begin
+            read_ready <= 1'b0;
             read_hold <= read_data;
             read_ack <= read_seen;
+        end else if (read_pending) begin
+            read_pending <= 1'b0;
+            read_ready <= 1'b1;
         end else if (read_strobe) begin
             read_pending <= 1'b1;
         end

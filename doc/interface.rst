@@ -404,8 +404,28 @@ the rising edges of ``spi_sck`` from 1.
 Registers
 ---------
 
-Registers are 32 bits. Bits not listed read 0 and ignore writes. Unlisted addresses read 0 and ignore writes.
-RO registers ignore writes.
+Registers are 32 bits wide at 7-bit addresses. Bits not listed read 0 and ignore writes, and addresses not
+listed read 0 and ignore writes. The reset values are those after ``rst_n``. ``core_reset``, ``adc_reset`` and
+BIST leave every RW register and every counter as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - meaning
+   * - RO
+     - read only, writes are ignored
+   * - RW
+     - read and write
+   * - WO
+     - write only, reads return 0
+   * - W1C
+     - writing 1 clears the bit, writing 0 leaves it
+   * - W1
+     - writing 1 starts an action, writing 0 does nothing, reads return 0
+
+Global registers
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -415,140 +435,315 @@ RO registers ignore writes.
      - access
      - reset
      - bits
+     - content
    * - 0x00
      - ``ID``
      - RO
      - 0x44445001
+     - [31:0]
      - chip identifier
    * - 0x01
      - ``CONTROL``
-     - RW
+     - RW, W1
      - 0
-     - [0] ``core_reset``, [1] ``adc_reset``, [2] ``counter_clear`` (write 1, reads 0), [3] ``bist_start``
-       (write 1, reads 0)
+     - [3:0]
+     - resets, counter clear and BIST start (`CONTROL`_)
    * - 0x02
      - ``STATUS``
      - RO
-     - 0x1
-     - [0] ``core_busy``, [1] ``position_valid``, [2] ``bist_busy``, [3] ``bist_done``, [4] ``bist_pass``,
-       [5] ``bist_refused``
+     - 0x00000001
+     - [5:0]
+     - core and BIST state (`STATUS`_)
    * - 0x03
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [0] ``record``, [1] ``drop``, [2] ``bist_done``, [3] ``bist_refused``
+     - [3:0]
+     - interrupt events (`Interrupt`_)
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0], one bit for each ``IRQ_STATUS`` bit
+     - [3:0]
+     - one enable for each ``IRQ_STATUS`` bit
    * - 0x05
      - ``ANGLE_WINDOW``
      - RW
      - 4
      - [6:0]
+     - largest fine-angle distance of a hit
    * - 0x06
      - ``TRACK_WINDOW``
      - RW
      - 2
      - [3:0]
+     - largest age of a live entry
    * - 0x07
      - ``POSITION``
      - RO
      - 0
-     - [31:16] track, [15:0] angle
+     - [31:16], [15:0]
+     - track count, angle count
    * - 0x08
      - ``TRACK_LOAD``
      - WO
      - 0
-     - [15:0], loaded into the track count
+     - [15:0]
+     - loaded into the track count
    * - 0x09
      - ``ADC_OVERFLOW``
      - RO
      - 0
-     - sets dropped at a full FIFO
+     - [31:0]
+     - sets dropped at a full ADC FIFO
    * - 0x0A
      - ``QUEUE_LEVEL``
      - RO
      - 0
-     - [9:0] records in the report queue
+     - [9:0]
+     - records in the report queue, 0 to 512
    * - 0x0B
      - ``TAPS``
      - RO
      - ``TAPS``
-     - [3:0] filter length of this build
-   * - 0x10 + 0x10*N + 0x0
+     - [3:0]
+     - filter length of this build
+   * - 0x0C to 0x0F
+     - reserved
+     - RO
+     - 0
+     -
+     -
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel *N* (0 to 2) has the same 16 registers at ``0x10 + 0x10*N`` plus the offset below, so channel 0 starts at
+0x10, channel 1 at 0x20 and channel 2 at 0x30. ``M = (TAPS-1)/2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+     - content
+   * - 0x0
      - ``LOW_THRESHOLD``
      - RW
      - 100
      - [14:0]
-   * - + 0x1
+     - candidate threshold, unsigned, at least 1
+   * - 0x1
      - ``HIGH_THRESHOLD``
      - RW
      - 4000
      - [14:0]
-   * - + 0x2
+     - direct-record threshold, unsigned
+   * - 0x2
      - ``REPORT_THRESHOLD``
      - RW
      - 250
      - [20:0]
-   * - + 0x3
+     - confirmation threshold of ``sum + peak``
+   * - 0x3
      - ``HAZE_SHIFT``
      - RW
      - 6
      - [3:0]
-   * - + 0x4
+     - baseline update shift
+   * - 0x4
      - ``HAZE_RUN``
      - RW
      - 256
      - [11:0]
-   * - + 0x5
+     - run length that starts relock, 0 disables relock
+   * - 0x5
      - ``BASELINE``
      - RO
      - 0
-     - integer part of the baseline (``b >>> 8``), sign-extended
-   * - + 0x6 + j
+     - [31:0]
+     - ``b >>> 8`` as 16 bits, sign-extended to 32
+   * - 0x6 + j
      - ``COEFF_j``
      - RW
      - 256 for j = M, else 0
-     - [9:0], for j = 0 to M; higher j read 0
-   * - + 0xC
+     - [9:0]
+     - filter coefficient j, two's complement, for j = 0 to M
+   * - 0x6 + j, j > M, up to 0xB
+     - reserved
+     - RO
+     - 0
+     -
+     -
+   * - 0xC
      - ``SETS_PROCESSED``
      - RO
      - 0
-     - sets taken by the channel
-   * - + 0xD
+     - [31:0]
+     - sets taken by the channel, skipped ones included
+   * - 0xD
      - ``SETS_SKIPPED``
      - RO
      - 0
+     - [31:0]
      - sets taken while the position was invalid
-   * - + 0xE
+   * - 0xE
      - ``RECORDS``
      - RO
      - 0
+     - [31:0]
      - records made, dropped ones included
-   * - + 0xF
+   * - 0xF
      - ``DROPS``
      - RO
      - 0
+     - [31:0]
      - records dropped at the channel FIFO
+
+Eviction and BIST registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+     - content
    * - 0x40 + N
      - ``EVICTIONS_N``
      - RO
      - 0
-     - live entries overwritten by a new candidate
+     - [31:0]
+     - live entries of channel *N* overwritten by a new candidate
+   * - 0x43 to 0x47
+     - reserved
+     - RO
+     - 0
+     -
+     -
    * - 0x48 + m
      - ``BIST_RESULT_m``
      - RO
      - 0
-     - [31] fail, [8:0] first failing address, for macro m = 0 to 10
+     - [31], [8:0]
+     - result of macro m = 0 to 10 (0x48 to 0x52): fail, first failing address
+   * - 0x53 to 0x7F
+     - reserved
+     - RO
+     - 0
+     -
+     -
+
+CONTROL
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - access
+     - reset
+     - function
+   * - 0
+     - ``core_reset``
+     - RW
+     - 0
+     - 1 holds the datapath in reset (`Soft resets`_)
+   * - 1
+     - ``adc_reset``
+     - RW
+     - 0
+     - 1 holds the ADC capture and FIFO in reset
+   * - 2
+     - ``counter_clear``
+     - W1
+     - 0
+     - clears every counter
+   * - 3
+     - ``bist_start``
+     - W1
+     - 0
+     - starts a BIST run (`Memory BIST`_)
+
+Every write to ``CONTROL`` sets ``core_reset`` and ``adc_reset`` from bits 0 and 1. A write that clears the
+counters or starts BIST must therefore carry the reset bits that are to stay as they are.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - reset
+     - meaning
+   * - 0
+     - ``core_busy``
+     - 1
+     - the datapath is held in reset or the table sweep runs
+   * - 1
+     - ``position_valid``
+     - 0
+     - a ``spindle_index`` edge has arrived since the position tracker left reset
+   * - 2
+     - ``bist_busy``
+     - 0
+     - from an accepted BIST start to the end of the run
+   * - 3
+     - ``bist_done``
+     - 0
+     - a run has ended, until the next accepted start
+   * - 4
+     - ``bist_pass``
+     - 0
+     - all 11 macros passed the last run, until the next accepted start
+   * - 5
+     - ``bist_refused``
+     - 0
+     - a BIST start was refused, until the next accepted start
+
+``bist_busy`` falls in the same cycle as ``bist_done`` and ``bist_pass`` are set.
+
+POSITION and BIST_RESULT
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``POSITION`` returns the track count in [31:16] and the angle count in [15:0], both from the same ``clk`` cycle.
+While the position is invalid it reads the counts as they stand, 0 after a reset (see `Position`_).
+
+``BIST_RESULT_m`` has ``fail`` in bit 31 and the address of the first read that did not match in [8:0], in
+March order. A passing macro reads 0. Macro *m* is assigned as in `Memory BIST`_. The result registers are
+loaded at the end of each run, so during a run they still hold the previous run's results.
+
+Counters
+~~~~~~~~
 
 Counters are 32 bits and wrap. ``CONTROL.counter_clear`` clears every counter (``SETS_*``, ``RECORDS``,
-``DROPS``, ``EVICTIONS_*``, ``ADC_OVERFLOW``); an event in the same cycle as the clear is not counted. Counters
-keep their values through ``core_reset``, ``adc_reset`` and BIST.
+``DROPS``, ``EVICTIONS_*``, ``ADC_OVERFLOW``). Counters keep their values through ``core_reset``, ``adc_reset``
+and BIST.
 
 Configuration registers may be written while traffic runs. A set already inside a channel's pipeline may use
 the old or the new value.
+
+Register access
+~~~~~~~~~~~~~~~
+
+- A read takes all 32 bits from one ``clk`` cycle (`SPI port`_), so a counter read while it counts is never
+  torn, and the two halves of ``POSITION`` belong together.
+- A write has taken effect before the next frame reaches its read point, so a read in the next frame returns
+  the written value, and frames take effect in the order they were sent.
+- The host may access every register while ``core_reset``, ``adc_reset`` or BIST hold the datapath. A write
+  to a configuration register is kept and used after the release. ``TRACK_LOAD`` is ignored while
+  ``core_reset`` or a BIST run holds the core, because the position tracker is then in reset.
+- No frame is accepted while ``rst_n`` is low. ``clk`` must run during every frame: with ``clk`` stopped a read
+  returns 0, and a write is not guaranteed to take effect.
 
 Interrupt
 ---------
@@ -598,9 +793,10 @@ and every bit written.
 
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-- Writing 1 to ``CONTROL.bist_start`` starts BIST when ``CONTROL.core_reset`` is 1 after that write and BIST is
-  not already running. Otherwise the start is refused: ``STATUS.bist_refused`` and ``IRQ_STATUS.bist_refused``
-  are set, and nothing else changes. ``STATUS.bist_refused`` stays until the next accepted start.
+- Writing 1 to ``CONTROL.bist_start`` starts BIST when the same write sets ``CONTROL.core_reset`` to 1 and BIST
+  is not already running. Otherwise the start is refused: ``STATUS.bist_refused`` and
+  ``IRQ_STATUS.bist_refused`` are set, and a run in progress goes on unchanged. The other bits of a refused
+  write take effect as in any ``CONTROL`` write. ``STATUS.bist_refused`` stays until the next accepted start.
 - A run takes 5,120 accesses and about 44.6 us. ``STATUS.bist_busy`` is 1 for the whole run.
 - The core stays in reset until the run has ended and the BIST ports have been idle for two cycles, whatever
   ``CONTROL.core_reset`` says. If ``core_reset`` is 0 by then, the table sweep follows and the channels run.
@@ -631,21 +827,45 @@ Where requests meet
      - outcome
    * - two sets on one set index back to back
      - the second sees the first's update, as if they were far apart
-   * - SPI write of ``CONTROL.counter_clear`` and a counter event in one cycle
-     - the counter is 0 afterwards; the event is lost
-   * - ``IRQ_STATUS`` clear and its event in one cycle
-     - the bit stays set
    * - report queue full and a new record
      - the record waits in its channel FIFO; it is dropped and counted only when that FIFO is full
    * - several channels with a record in one cycle
      - round robin; order between channels free
-   * - BIST start while the core runs
-     - refused, with ``bist_refused``
-   * - ``core_reset`` cleared while BIST runs
-     - the core stays in reset until BIST has ended
-   * - index and tick in one cycle
-     - the index wins
    * - a set completing at a full FIFO
      - dropped and counted in ``ADC_OVERFLOW``
+   * - index and tick in one cycle
+     - the index wins
+   * - ``TRACK_LOAD`` and an index edge in one cycle
+     - the track count takes the loaded value, and the index still clears the angle and makes the position valid
+   * - ``TRACK_LOAD`` while ``core_reset`` or BIST holds the core
+     - ignored
+   * - a set taken around a ``TRACK_LOAD``
+     - may carry the old or the new track
    * - configuration write while traffic runs
      - sets in flight may use either value
+   * - SPI write of ``CONTROL.counter_clear`` and a counter event in one cycle
+     - the counter is 0 afterwards; the event is lost
+   * - read of a counter while it counts
+     - all 32 bits from one ``clk`` cycle, with or without an event of that moment
+   * - ``IRQ_STATUS`` clear and its event in one cycle
+     - the bit stays set
+   * - ``IRQ_ENABLE`` set for a bit that is already set
+     - ``irq`` rises one ``clk`` cycle later
+   * - two frames back to back
+     - taken in the order sent, so a read returns the value written by every earlier frame
+   * - frame while ``rst_n`` is low, or aborted by ``spi_cs_n``
+     - no effect
+   * - register write while ``core_reset``, ``adc_reset`` or BIST holds the datapath
+     - taken, and used after the release
+   * - BIST start while the core runs (``core_reset`` 0 in the same write)
+     - refused, with ``bist_refused``, and the reset bits of the write are taken
+   * - BIST start while a run is in progress
+     - refused, with ``bist_refused``, and the run goes on to its normal end
+   * - BIST start in the cycle in which a run ends
+     - refused, and ``bist_done`` is still set. A start written after ``STATUS.bist_done`` reads 1 is accepted.
+   * - ``core_reset`` cleared while BIST runs
+     - the core stays in reset until BIST has ended
+   * - ``counter_clear`` while BIST runs
+     - the counters are cleared and the run goes on
+   * - read of ``BIST_RESULT_m`` during a run
+     - the previous run's result (0 after ``rst_n``)

@@ -7,8 +7,8 @@ classify every sample. Samples too weak to call on one pass are kept as candidat
 position and summed over later passes, because the spiral pitch is below the spot size and a defect crosses two
 or three tracks. Defect records leave on a 16-bit report port, and the host configures the chip over SPI.
 
-The chip is one flat level, ``ddp_chip``, in IHP SG13G2: the pad ring, about 32,000 cells and 11 SRAM macros,
-with the core clock at 115 MHz. What is seen at the pins and registers is specified in the interface
+The chip is one flat level, ``ddp_chip``, in IHP SG13G2: the pad ring, 45,937 cells at first synthesis and 11 SRAM
+macros, with the core clock at 115 MHz. What is seen at the pins and registers is specified in the interface
 specification (``interface.rst``). The floorplan and power grid are derived in ``floorplan.rst``.
 
 Units
@@ -247,6 +247,9 @@ which includes the locked limits ``signoff/ddp_chip.limits.toml``. Modes are ``f
 ``capture``, and corners are the kit's slow, typical and fast ones. What is still open stands in
 ``signoff/pending`` and ``tb/pending``.
 
-The cell count is taken at the first synthesis, without buffers and tie cells, and ``TAPS`` is set within 5 to
-11 to come nearest 32,000 cells (``runs/cell_count.rst``). The limits set ``cells`` to 64,000, a ceiling of
-twice the estimate.
+The cell count is taken at the first synthesis, without buffers and tie cells. The planned size is 45,937 cells,
+measured at ``TAPS`` = 5 (``runs/cell_count.rst``). The first estimate was about 32,000 cells, taken as 0.64 mm2 of
+logic at 20 um2 a cell. The delay-oriented mapping gives many small gates that average 15.5 um2, so the count lies
+44% above the estimate while the area, 0.71 mm2, lies 11% above it. ``TAPS`` = 5 is the shortest accepted filter
+and comes nearest the estimate, and every further pair of taps adds about 4,700 cells. The limits set ``cells`` to
+64,000, a ceiling of twice the estimate.

@@ -2,10 +2,11 @@ include = "signoff/ddp_chip.limits.toml"
 design = "design.json"
 
 [vars]
+build = "build/ddp_chip"
 final = "build/ddp_chip/6_final"
 
 [files]
-synth = "build/ddp_chip/1_synth.v"
+synth = "$build/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
@@ -156,6 +157,14 @@ stage = "layout"
 reason = "scan flops replace the functional ones and the chains are stitched after synthesis"
 
 # POWER
+# The grid is judged at peak workload, so power is averaged over the heaviest 1,000 clk cycles
+# of the line-rate stream and not over the whole run, whose reset, table sweep and SPI set-up
+# leave the core idle. The 8.7 us window spans many periods of the slowest resonance of package
+# and die supply, so its mean current is a static load. tests/power_window.py found the window
+# in the net toggles of the workload on the synthesized and the final netlist. It must be run
+# again when the case program or the bench's timing changes.
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = 77900
+to_ns = 86600

@@ -110,6 +110,7 @@ clean:
 
 # BACK END
 include flow/backend.mk
+include flow/views.mk
 
 # PROJECT CHECKS ON THE FINAL NETLIST
 include tests/own.mk

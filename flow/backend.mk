@@ -5,6 +5,10 @@ BACKEND_CORES ?= 8
 BACKEND_ENV = NUM_CORES=$(BACKEND_CORES) OMP_NUM_THREADS=$(BACKEND_CORES)
 BACKEND_OPENROAD = openroad -no_splash -no_init -exit -threads $(BACKEND_CORES)
 REPAIR_CORNERS ?= slow fast
+TEST_MODES ?= shift capture
+# The ECO also loads the typical corner, whose Liberty gives the banks' input pins a
+# tighter slew limit than the slow one.
+ECO_CORNERS ?= slow typ fast
 DETAILED_ROUTE_ITERATIONS ?= 64
 DETAILED_ROUTE_SECONDS ?= 5400
 
@@ -21,15 +25,18 @@ BACKEND_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g
   $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
   $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-TIMING_VIEWS := func_slow func_fast bist_slow bist_fast
+TIMING_MODES := func bist shift capture
+TIMING_CORNERS := slow typ fast
+TIMING_VIEWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 
 .PRECIOUS: $(STAMPS)/timing_%.sha
 
-.PHONY: cts grt route finish gds backend timing_cts timing_final layout_image_final
+.PHONY: cts grt route eco finish gds backend timing_cts timing_final layout_image_final
 
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 backend: gds timing_cts timing_final
@@ -39,7 +46,7 @@ timing_final: $(foreach view,$(TIMING_VIEWS),$(REPORTS)/6_final_$(view).rpt)
 # STAGE STAMPS
 $(STAMPS)/cts.sha: FORCE | $(BUILD)/4_place.odb
 	@$(STAMP) $@ $(BUILD)/4_place.odb $(SDC) flow/common.tcl flow/backend.tcl flow/cts.tcl \
-	  -- REPAIR_CORNERS="$(REPAIR_CORNERS)"
+	  flow/hold_mode.tcl -- REPAIR_CORNERS="$(REPAIR_CORNERS)" TEST_MODES="$(TEST_MODES)"
 
 $(STAMPS)/grt.sha: FORCE | $(BUILD)/5_cts.odb
 	@$(STAMP) $@ $(BUILD)/5_cts.odb $(SDC) flow/common.tcl flow/backend.tcl flow/route.tcl \
@@ -49,38 +56,67 @@ $(STAMPS)/route.sha: FORCE | $(BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(BUILD)/5_1_grt.odb $(SDC) flow/common.tcl flow/backend.tcl flow/route.tcl \
 	  -- DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) REPAIR_CORNERS="$(REPAIR_CORNERS)"
 
-$(STAMPS)/finish.sha: FORCE | $(BUILD)/5_2_route.odb
-	@$(STAMP) $@ $(BUILD)/5_2_route.odb flow/common.tcl flow/finish.tcl
+$(STAMPS)/eco.sha: FORCE | $(BUILD)/5_2_route.odb
+	@$(STAMP) $@ $(BUILD)/5_2_route.odb $(SDC) flow/common.tcl flow/backend.tcl flow/eco.tcl \
+	  -- DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) ECO_CORNERS="$(ECO_CORNERS)" \
+	  TEST_MODES="$(TEST_MODES)"
+
+$(STAMPS)/finish.sha: FORCE | $(BUILD)/5_3_eco.odb
+	@$(STAMP) $@ $(BUILD)/5_3_eco.odb flow/common.tcl flow/backend.tcl flow/finish.tcl
 
 $(STAMPS)/gds.sha: FORCE | $(BUILD)/6_final.odb
 	@$(STAMP) $@ $(BUILD)/6_final.def $(BUILD)/6_final.keepout flow/gds.py
 
 $(STAMPS)/timing_%.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/$(word 1,$(subst -, ,$*)).odb $(BUILD)/6_final.spef $(SDC) flow/common.tcl \
+	@$(STAMP) $@ $(BUILD)/$(word 1,$(subst -, ,$*)).odb \
+	  $(BUILD)/$(word 1,$(subst -, ,$*))_$(lastword $(subst _, ,$*)).spef $(SDC) flow/common.tcl \
 	  flow/backend.tcl flow/timing.tcl
 
 # CLOCK TREE
+# The tree and its timing repair in func, then hold repair in each test mode in a session
+# of its own, since one session holds the constraints of one mode.
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha | $(LOGS) $(REPORTS)
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(REPAIR_CORNERS)" \
 	  $(BACKEND_OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+	for mode in $(TEST_MODES); do \
+	  $(BACKEND_ENV) SIGNOFF_MODE=$$mode CORNERS="$(REPAIR_CORNERS)" HOLD_STAGE=5_cts \
+	    $(BACKEND_OPENROAD) -log $(LOGS)/5_cts_hold_$$mode.log flow/hold_mode.tcl || exit 1; \
+	done
 
 # ROUTING
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(REPAIR_CORNERS)" ROUTE_STEP=global \
 	  $(BACKEND_OPENROAD) -log $(LOGS)/5_1_grt.log flow/route.tcl
 
-# The detailed route, its repair on extracted parasitics and the second detailed route
-# are stopped after DETAILED_ROUTE_SECONDS. The violations of each pass are in the log.
+# The detailed route and its antenna rounds are stopped after DETAILED_ROUTE_SECONDS.
+# The violations of each pass are in the log.
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(REPAIR_CORNERS)" ROUTE_STEP=detailed \
 	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
 	grep "Number of violations" $(LOGS)/5_2_route.log | tail -n 1
 
+# ECO ON THE ROUTED DATABASE
+# Extraction of the routed design as the sign-off does it, hold repair in each test mode
+# without routing, then repair in func on both corners and an incremental route of every
+# net that the sessions touched. Each session's figures are in reports/5_3_eco.txt.
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
+	rm -f $(REPORTS)/5_3_eco.txt $(BUILD)/5_3_eco.changed
+	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=extract \
+	  $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
+	cp $(BUILD)/5_2_route.odb $@
+	for mode in $(TEST_MODES); do \
+	  $(BACKEND_ENV) SIGNOFF_MODE=$$mode CORNERS="$(ECO_CORNERS)" ECO_STEP=hold \
+	    $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_hold_$$mode.log flow/eco.tcl || exit 1; \
+	done
+	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=repair \
+	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	cat $(REPORTS)/5_3_eco.txt
+
 # FILL, VIEWS AND PARASITICS
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS=slow $(BACKEND_OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
-$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(TIMING_CORNERS:%=$(BUILD)/6_final_%.spef): $(BUILD)/6_final.odb
 
 # GDS
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sha

@@ -398,6 +398,171 @@ proc restore_forwarded_clock_paths {} {
   unset_path_exceptions -hold -to [get_clocks clk_half_q]
 }
 
+# ANTENNAS AFTER A DETAILED ROUTE
+# Diodes go where the detailed wiring breaks the ratios, and the router runs again, up
+# to three rounds.
+proc route_antennas {drc_report iterations} {
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route \
+      -output_drc $drc_report \
+      -droute_end_iter $iterations \
+      -verbose 1
+  }
+}
+
+# HOLD CELLS AT THEIR SINKS
+# Hold repair puts its delay cells next to the driver, so a cell that feeds a far load
+# drives the whole wire (over 300 fF). Each new hold cell is moved to the middle of its
+# own loads, so that the wire hangs on the stronger original driver, and legalization
+# follows.
+proc move_hold_cells_to_sinks {snapshot} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [dict exists $snapshot [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    incr moved
+  }
+  return $moved
+}
+
+# TEST CLOCK MUXES
+# In shift and capture every clock mux passes clk from its A1 pin, which the tree builder
+# treats as an early sink near the root, so the registers behind the mux were clocked
+# 1.5 ns ahead of the register tree and missed hold into it. The functional timing here
+# gives the mux's own subtree delay (A0 to the registers), and buffers go in front of A1
+# until A1's arrival plus that delay reaches the register tree's mean arrival.
+proc balance_test_clock_muxes {target cell} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![string match *_mux.u_cell [$inst getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set sinks [register_clock_pins [output_net $inst]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set functional [get_property [sta::find_pin $name/A0] arrival_max_rise]
+    set subtree [expr {[mean_late_arrival $sinks] - $functional}]
+    set test_pin [sta::find_pin $name/A1]
+    set arrival [get_property $test_pin arrival_max_rise]
+    set offset [expr {$target - ($arrival + $subtree)}]
+    set stages 0
+    if {$offset > 0.05} {
+      set stages [delay_pin_to $name/A1 [expr {$arrival + $offset}] $cell]
+    }
+    lappend lines [format "%s, %d sinks, subtree %.3f ns, A1 at %.3f ns, %.3f ns early, %d delay stages" \
+      $name [llength $sinks] $subtree $arrival $offset $stages]
+  }
+  return $lines
+}
+
+# SLOW CLOCK NETS
+# A tree net whose register or bank clock pins see a slower edge than the limit, which
+# the tree builder can leave on a gated branch whose few sinks lie far apart, gets one
+# buffer for each group of nearby slow pins. Trunk nets keep their levels. The groups
+# are found first and the buffers added after, because a buffer cannot be added while
+# the parasitics come from a SPEF (EST-0104).
+proc slow_clock_groups {limit skip} {
+  set block [ord::get_db_block]
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [regexp $skip [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set slow {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [iterm_name $iterm]]
+      if {$pin eq "NULL" || $pin eq "" || !([get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock])} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        continue
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        lassign [$iterm getAvgXY] found x y
+        lappend slow [list [iterm_name $iterm] $x $y]
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+
+    set groups {}
+    set radius [ord::microns_to_dbu 40]
+    while {[llength $slow] > 0} {
+      lassign [lindex $slow 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $slow {
+        lassign $sink name x y
+        if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set slow $rest
+      lappend groups $group
+    }
+    lappend slow_nets [list [$net getName] $worst $groups]
+  }
+  return $slow_nets
+}
+
+proc buffer_clock_groups {found cell} {
+  set lines {}
+  foreach item $found {
+    lassign $item net worst groups
+    foreach group $groups {
+      set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
+      set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+      incr ::clock_delay_count
+      insert_buffer -buffer_cell $cell -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkslew_$::clock_delay_count -net_name clkslew_net_$::clock_delay_count
+    }
+    lappend lines [format "%s, worst %.3f ns, %d buffers" $net $worst [llength $groups]]
+  }
+  return $lines
+}
+
 # ECO HELPERS
 # Placement of every instance, to find afterwards the cells that a repair added, resized
 # or moved.
@@ -456,4 +621,48 @@ proc destroy_changed_wires {snapshot} {
     }
   }
   return [dict size $nets]
+}
+
+# PARASITICS BY CORNER
+# Each corner's SPEF is the one nominal extraction with its capacitance unit scaled, by
+# 1.12 at the slow corner and 0.88 at the fast one, as the sign-off reads them.
+# Cuts take the tech LEF's resistance during the extraction, as in the sign-off, and get
+# back the tenth of it that setRC.tcl sets for the repair estimates. This extractor does
+# not yet use them (1,000 ohm a cut gives the same SPEF).
+proc extract_corner_parasitics {corner file} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  set handle [open $::platform/lef/sg13g2_tech.lef]
+  set type ""
+  while {[gets $handle line] >= 0} {
+    regexp {^LAYER (\S+)} $line -> layer
+    regexp {^\s*TYPE\s+(\S+)} $line -> type
+    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set saved $layer [[$tech findLayer $layer] getResistance]
+      [$tech findLayer $layer] setResistance $ohms
+    }
+  }
+  close $handle
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $file.nominal
+  dict for {layer ohms} $saved {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set input [open $file.nominal]
+  set output [open $file w]
+  while {[gets $input line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $output "*C_UNIT $scale PF"
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  file delete $file.nominal
 }

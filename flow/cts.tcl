@@ -54,7 +54,8 @@ foreach net [split_clock_fanout 8 sg13g2_buf_8] {
 
 # FAR SINKS
 # Trunk nets are left alone, so that the rule below still finds them by name.
-foreach group [buffer_far_sinks 300 sg13g2_buf_8 {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}] {
+set trunk_pattern {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}
+foreach group [buffer_far_sinks 300 sg13g2_buf_8 $trunk_pattern] {
   puts "cts: far sinks [join $group {, }] um"
 }
 
@@ -90,9 +91,21 @@ dict for {pin sinks} $branches {
     $pin [llength $sinks] $offset $stages]
 }
 
+foreach line [balance_test_clock_muxes $latest sg13g2_buf_4] {
+  puts "cts: test clock mux $line"
+}
+
 # BANK CLOCKS
 foreach line [attach_bank_clocks core_clk_regs $banks sg13g2_buf_8] {
   puts "cts: bank clock [join $line {, }] um"
+}
+estimate_parasitics -placement
+
+# CLOCK SLEW
+# The typical corner's limit of 150 ps is about 0.25 ns at the slow corner, at which this
+# session times. Every tree net over it, gated branches included, gets buffers.
+foreach line [buffer_clock_groups [slow_clock_groups 0.25 $trunk_pattern] sg13g2_buf_8] {
+  puts "cts: slow clock net $line"
 }
 estimate_parasitics -placement
 
@@ -126,9 +139,16 @@ exclude_forwarded_clock_paths
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
+set snapshot [placement_snapshot]
 repair_timing -hold -hold_margin 0.05 -verbose
 set cells_hold [llength [$block getInsts]]
+puts "cts: [move_hold_cells_to_sinks $snapshot] hold cells moved to their sinks"
+detailed_placement
 
+# Electrical repair follows hold repair, whose cells can drive long wires.
+estimate_parasitics -placement
+repair_electrical
+set cells_electrical [llength [$block getInsts]]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -140,6 +160,7 @@ report_bank_balance $prefix.banks.txt
 set file [open $prefix.cells.txt w]
 puts $file "setup repair cells [expr {$cells_setup - $cells_before}]"
 puts $file "hold repair cells [expr {$cells_hold - $cells_setup}]"
+puts $file "electrical repair cells [expr {$cells_electrical - $cells_hold}]"
 close $file
 puts "cts: setup repair added [expr {$cells_setup - $cells_before}] cells, hold repair [expr {$cells_hold - $cells_setup}]"
 

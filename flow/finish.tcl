@@ -1,6 +1,7 @@
 source flow/common.tcl
+source flow/backend.tcl
 
-read_db $::env(BUILD)/5_2_route.odb
+read_db $::env(BUILD)/5_3_eco.odb
 set ::clock_tree_built 1
 setup_timing
 set block [ord::get_db_block]
@@ -82,5 +83,6 @@ write_def $::env(BUILD)/6_final.def
 write_verilog -remove_cells {sg13g2_fill_*} $::env(BUILD)/6_final.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-write_spef $::env(BUILD)/6_final.spef
+foreach corner {slow typ fast} {
+  extract_corner_parasitics $corner $::env(BUILD)/6_final_$corner.spef
+}

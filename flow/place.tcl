@@ -34,9 +34,80 @@ set density [expr {min(0.75, max(0.55, $utilization + 0.30))}]
 puts [format "place: cells %.0f um2 in rows of %.0f um2 (%.1f%%), density %.2f" \
   [expr {$cell_area / 1e6}] [expr {$site_area / 1e6}] [expr {100 * $utilization}] $density]
 
+# SPI PORT UNDER ITS PADS
+# The SPI registers talk to their pads and to the register file's read stage in the
+# north strip. Left free, the placer spread them over both sides of rows D and E. They are
+# set out on a grid in a box at the top edge of the core below the SPI pads and held
+# there through global placement, which then draws their logic to them. A region of
+# the placer's own made it diverge (GPL-0305).
+set pad_xs {}
+foreach port {spi_sck spi_cs_n spi_mosi spi_miso} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  lappend pad_xs $x
+}
+set core [$block getCoreArea]
+set spi_x0 [expr {[tcl::mathfunc::min {*}$pad_xs] - [ord::microns_to_dbu 120]}]
+set spi_x1 [expr {[tcl::mathfunc::max {*}$pad_xs] + [ord::microns_to_dbu 120]}]
+set spi_y1 [expr {[$core yMax] - [ord::microns_to_dbu 10]}]
+set spi_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_spi.* [$inst getName]]} {
+    lappend spi_registers [$inst getName]
+  }
+}
+set spi_registers [lsort $spi_registers]
+set per_row 24
+set pitch_x [expr {($spi_x1 - $spi_x0) / $per_row}]
+set pitch_y [ord::microns_to_dbu 15.12]
+set index 0
+foreach name $spi_registers {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$spi_x0 + ($index % $per_row) * $pitch_x}] [expr {$spi_y1 - ($index / $per_row + 1) * $pitch_y}]
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+puts "place: [llength $spi_registers] SPI port registers held below the SPI pads"
+
 # GLOBAL PLACEMENT
 # Ports sit on the bond pads, so the placer leaves them alone.
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
+foreach name $spi_registers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# READ DATA AT THE BANK EDGE
+# A bank's read data comes 3 ns after its clock at the slow corner, and the placer had
+# put the registers that take it up to 3 repeaters away. Each such register goes in
+# front of its own A_DOUT pin, just outside the pin edge, so that the register drives the
+# long wire to the logic instead. Legalization moves it by a few um.
+set edge_offset [ord::microns_to_dbu 6]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set moved 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $edge_offset}]
+    } else {
+      set y [expr {[$box yMax] + $edge_offset}]
+    }
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [[$register getMaster] isSequential]} {
+        $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+        incr moved
+      }
+    }
+  }
+  puts "place: [$inst getName], $moved read data registers at the pin edge"
+}
 
 # SCAN CHAINS BY LOCATION
 set flops [scan_flops]
@@ -46,6 +117,73 @@ set units [lsort -command {apply {{a b} {
 set chains [lmap members [balance_chains $units $scan_chain_count] {order_chain $members}]
 unstitch_chains $flops
 stitch_chains $chains $::env(BUILD)/reports/scan_chains.txt
+
+# RESET TREES
+# Each reset net reaches over a thousand flops across a strip, and the repair's fanout
+# buffering made chains of small buffers up to eight deep with 1.5 ns edges, which missed
+# recovery and the clock gates' enable check. Every net with more than 32 reset pins gets a
+# tree instead: its loads are cut into groups of at most 8 by halving along the longer
+# side, each group gets a buffer at its centre, and the same is done with those buffers
+# until the root drives 8 or fewer.
+proc halve_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [halve_groups [lrange $sorted $half end] $size]]
+}
+
+proc build_reset_tree {net cell size} {
+  set block [ord::get_db_block]
+  set levels 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {[llength $loads] <= $size} {
+      return $levels
+    }
+    foreach group [halve_groups $loads $size] {
+      set x 0
+      set y 0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      incr ::reset_buffer_count
+      insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] \
+          [ord::dbu_to_microns [expr {$y / [llength $group]}]]] \
+        -buffer_name reset_tree_$::reset_buffer_count -net_name reset_tree_net_$::reset_buffer_count
+    }
+    incr levels
+  }
+}
+
+set ::reset_buffer_count 0
+foreach net [$block getNets] {
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr resets
+    }
+  }
+  if {$resets > 32 && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    set name [$net getName]
+    set levels [build_reset_tree $net sg13g2_buf_8 8]
+    puts "place: reset tree on $name, $resets reset pins, $levels levels"
+  }
+}
 
 # ELECTRICAL AND TIMING REPAIR
 # The SDC holds scan_en and test_mode by case analysis, and repair_design leaves a held

@@ -130,57 +130,8 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-proc route_antennas {prefix iterations} {
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route \
-      -output_drc $prefix/5_2_route.drc.rpt \
-      -droute_end_iter $iterations \
-      -verbose 1
-  }
-}
-
 # Antennas that the detailed wiring breaks get diodes and a further detailed route.
-route_antennas $prefix $iterations
-
-# REPAIR ON EXTRACTED PARASITICS
-# Clock nets that cross a bank row detour through the channels, so the routed tree is
-# skewed more than its estimate, and hold and setup move by a few hundred ps. Timing is
-# repaired once on the extracted wiring at both corners, with estimates from the global
-# routes on the nets that the repair changes. Only new and resized cells move, and the
-# nets on those cells are routed again.
-extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-write_spef $::env(BUILD)/5_2_route.spef
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/5_2_route.spef
-}
-exclude_forwarded_clock_paths
-set snapshot [placement_snapshot]
-set cells_before [llength [$block getInsts]]
-
-# The resizer keeps the global routes of the changed nets up to date, and cannot rebuild
-# a buffer tree from the routes of a routed database (RSZ-0074), so setup is mended by
-# sizing alone. Slew repair and hold repair add their buffers and delay cells.
-global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup -verbose
-set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.05 -verbose
-set cells_hold [llength [$block getInsts]]
-lock_unchanged $snapshot
-detailed_placement
-unlock
-set rerouted [destroy_changed_wires $snapshot]
-global_route -end_incremental
-puts "route: repair on extracted parasitics added [expr {$cells_setup - $cells_before}] setup and\
-  [expr {$cells_hold - $cells_setup}] hold cells, $rerouted nets routed again"
-
-detailed_route \
-  -output_drc $prefix/5_2_route.drc.rpt \
-  -droute_end_iter $iterations \
-  -verbose 1
-route_antennas $prefix $iterations
+route_antennas $prefix/5_2_route.drc.rpt $iterations
 
 check_antennas -report_file $prefix/5_2_route.antennas.txt
 global_connect

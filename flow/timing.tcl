@@ -9,11 +9,17 @@ read_db $::env(BUILD)/$stage.odb
 set ::clock_tree_built 1
 setup_timing
 
+# CHECKS TIMED
+# Recovery, removal and the gating checks on clock muxes and gates are timed beside setup
+# and hold, as in the sign-off.
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
 # PARASITICS
-# A routed stage is read with the SPEF of the final extraction, earlier ones with
-# placement estimates.
-set spef $::env(BUILD)/6_final.spef
-if {$stage eq "6_final" && [file exists $spef]} {
+# The final stage is read with its own corner's extraction, and a missing SPEF stops the
+# report. Earlier stages use placement estimates.
+if {$stage eq "6_final"} {
+  set spef $::env(BUILD)/${stage}_$corner.spef
   read_spef $spef
   set parasitics "extracted ($spef)"
 } else {
@@ -34,6 +40,47 @@ puts $file [format "setup wns %.3f ns, tns %.3f ns" $setup_wns $setup_tns]
 puts $file [format "hold wns %.3f ns, tns %.3f ns" $hold_wns $hold_tns]
 puts $file "setup violating endpoints [sta::endpoint_violation_count max]"
 puts $file "hold violating endpoints [sta::endpoint_violation_count min]"
+
+# SLACK BY CHECK
+# The worst path to every endpoint, counted by the kind of check at its end, so that setup
+# on registers stands apart from recovery, gating and output checks. A bounded path to an
+# output port (irq) counts as an output check, as in the sign-off's items.
+set worst {}
+foreach side {max min} {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+    set check [string map {" " _} [$end check_role]]
+    if {[[$end pin] is_top_level_port] && $check in {setup hold}} {
+      set check output_$check
+    }
+    set key [list $check [get_full_name [$end pin]]]
+    set slack [expr {[$end slack] * 1e9}]
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+  }
+}
+set checks {}
+dict for {key slack} $worst {
+  set check [lindex $key 0]
+  if {![dict exists $checks $check]} {
+    dict set checks $check {endpoints 0 wns 1e30 tns 0 failing 0}
+  }
+  dict with checks $check {
+    incr endpoints
+    set wns [expr {min($wns, $slack)}]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
+  }
+}
+puts $file ""
+puts $file [format "%-20s %9s %9s %9s %9s" check endpoints wns_ns tns_ns failing]
+foreach check [lsort [dict keys $checks]] {
+  dict with checks $check {
+    puts $file [format "%-20s %9d %9.3f %9.3f %9d" $check $endpoints $wns $tns $failing]
+  }
+}
 
 # CLOCK SPREAD
 # Arrival at every rising-edge register clock pin of each clock, read by pin, because

@@ -1,0 +1,170 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+set step $::env(ECO_STEP)
+set mode $::env(SIGNOFF_MODE)
+set prefix $::env(BUILD)/reports/5_3_eco
+set changed_file $::env(BUILD)/5_3_eco.changed
+set iterations [expr {[info exists ::env(DETAILED_ROUTE_ITERATIONS)] ? $::env(DETAILED_ROUTE_ITERATIONS) : 64}]
+
+# PARASITICS
+# The routed database is extracted once, corner by corner, as the sign-off extracts it.
+# The later sessions read these files, with placement estimates on the nets that their
+# repairs add.
+if {$step eq "extract"} {
+  read_db $::env(BUILD)/5_2_route.odb
+  foreach corner $corners {
+    extract_corner_parasitics $corner $::env(BUILD)/5_2_route_$corner.spef
+  }
+  exit
+}
+
+read_db $::env(BUILD)/5_3_eco.odb
+set ::clock_tree_built 1
+setup_timing
+set block [ord::get_db_block]
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_max_transition 1.0 [current_design]
+
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(BUILD)/5_2_route_$corner.spef
+  }
+}
+
+proc timing_line {label} {
+  return [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), %d setup and %d hold endpoints" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc record {line} {
+  puts "eco: $line"
+  set file [open $::prefix.txt a]
+  puts $file $line
+  close $file
+}
+
+# Cells that a session adds, resizes or moves, so that the last session routes their nets
+# again.
+proc save_changed {snapshot} {
+  set file [open $::changed_file a]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[changed $snapshot $inst]} {
+      puts $file [$inst getName]
+    }
+  }
+  close $file
+}
+
+# HOLD IN A TEST MODE
+# One session for each test mode, which adds and places hold cells without routing them.
+if {$step eq "hold"} {
+  load_parasitics
+  record [timing_line "$mode before"]
+  set snapshot [placement_snapshot]
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 0.03 -verbose
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  move_hold_cells_to_sinks $snapshot
+  lock_unchanged $snapshot
+  detailed_placement
+  unlock
+  save_changed $snapshot
+  load_parasitics
+  record "[timing_line "$mode after"], $added hold cells"
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
+# REPAIR IN FUNC
+# The last session marks the nets of the earlier sessions' cells for the incremental
+# route by connecting their pins again, then repairs clock slew, slew and capacitance,
+# setup by sizing and hold, all on the extracted wiring at both corners.
+load_parasitics
+exclude_forwarded_clock_paths
+record [timing_line "func before"]
+set snapshot [placement_snapshot]
+set earlier {}
+if {[file exists $changed_file]} {
+  set handle [open $changed_file]
+  set earlier [lsort -unique [split [string trim [read $handle]] \n]]
+  close $handle
+}
+set cells_before [llength [$block getInsts]]
+
+global_route -start_incremental
+foreach name $earlier {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+set ::clock_delay_count [llength [$block getInsts]]
+set slow_clocks [slow_clock_groups 0.25 {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}]
+if {[llength $slow_clocks] > 0} {
+  estimate_parasitics -placement
+  foreach line [buffer_clock_groups $slow_clocks sg13g2_buf_8] {
+    record "slow clock net $line"
+  }
+  load_parasitics
+}
+repair_electrical
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup -verbose
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.03 -verbose
+set cells_hold [llength [$block getInsts]]
+move_hold_cells_to_sinks $snapshot
+repair_electrical
+lock_unchanged $snapshot
+detailed_placement
+unlock
+
+# Nets on the cells of every session lose their wires and are routed again.
+set rerouted [destroy_changed_wires $snapshot]
+foreach name $earlier {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental
+record "func repair: [expr {$cells_setup - $cells_before}] electrical and setup cells,\
+  [expr {$cells_hold - $cells_setup}] hold cells, [llength $earlier] cells of the test mode sessions,\
+  $rerouted nets routed again"
+
+detailed_route \
+  -output_drc $prefix.drc.rpt \
+  -droute_end_iter $iterations \
+  -verbose 1
+route_antennas $prefix.drc.rpt $iterations
+check_antennas -report_file $prefix.antennas.txt
+check_placement -verbose
+global_connect
+
+# The database is written ahead of the extraction, which drops the router's patches.
+write_db $::env(BUILD)/5_3_eco.odb
+foreach corner $corners {
+  extract_corner_parasitics $corner $::env(BUILD)/5_3_eco_$corner.spef
+  read_spef -corner $corner $::env(BUILD)/5_3_eco_$corner.spef
+}
+record [timing_line "func after"]

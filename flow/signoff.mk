@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Every stage by its stamps, then the sign-off run in every mode and corner on the final
 # design and the own checks on the final database. Each step records its result and the
-# recipe goes on, so every check runs, and the target fails at the end if any step failed.
+# recipe goes on, so every check runs. The target fails at the end unless every step passed,
+# and a sign-off run that ends in SIGNOFF OPEN reads as OPEN, never as a pass.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FINAL ?= $(BUILD)/6_final
 SIGNOFF_FLAGS ?= --record
@@ -24,10 +25,13 @@ signoff_checks:
 	@mkdir -p $(dir $(SIGNOFF_OUT)); rm -f $(SIGNOFF_RESULTS)
 
 	@{ signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) -D final=$(SIGNOFF_FINAL) \
-	    $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(SIGNOFF_OUT).status; } | tee $(SIGNOFF_OUT).log; \
+	    -D build=$(dir $(SIGNOFF_FINAL)) $(SIGNOFF_FLAGS) 2>&1; echo $$? > $(SIGNOFF_OUT).status; } | tee $(SIGNOFF_OUT).log; \
 	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT).log | tail -n 1); \
-	  if [ "$$(cat $(SIGNOFF_OUT).status)" = 0 ]; then echo "PASS  sign-off run: $$verdict"; \
-	  else echo "FAIL  sign-off run: $${verdict:-no verdict in $(SIGNOFF_OUT).log}"; fi >> $(SIGNOFF_RESULTS)
+	  case "$$(cat $(SIGNOFF_OUT).status) $$verdict" in \
+	    "0 SIGNOFF PASS"*) echo "PASS  sign-off run: $$verdict" ;; \
+	    "0 SIGNOFF OPEN"*) echo "OPEN  sign-off run: $$verdict, misses in signoff/pending" ;; \
+	    *) echo "FAIL  sign-off run: $${verdict:-no verdict in $(SIGNOFF_OUT).log}" ;; \
+	  esac >> $(SIGNOFF_RESULTS)
 
 # The run writes its current files to $(SIGNOFF_OUT)/ir, while em_check reads
 # build/signoff/$(DESIGN)/ir when it is given no files. own_checks therefore takes em_check
@@ -39,7 +43,9 @@ signoff_checks:
 	$(call signoff_step,floorplan_check_final,$(MAKE) --no-print-directory floorplan_check_final $(SIGNOFF_OWN))
 	$(call signoff_step,clock_trunk_check,$(MAKE) --no-print-directory clock_trunk_check $(SIGNOFF_OWN))
 	$(call signoff_step,clock_trunk_check_bad,$(MAKE) --no-print-directory clock_trunk_check_bad $(SIGNOFF_OWN))
+	$(call signoff_step,views,$(MAKE) --no-print-directory views VIEWS_FINAL=$(SIGNOFF_FINAL))
+	$(call signoff_step,views_bad,$(MAKE) --no-print-directory views_bad VIEWS_FINAL=$(SIGNOFF_FINAL))
 
 	@echo; echo "SIGN-OFF OF $(SIGNOFF_FINAL)"; cat $(SIGNOFF_RESULTS); \
 	  echo "sign-off log $(SIGNOFF_OUT).log, own check reports under $(OWN)"; \
-	  ! grep -q "^FAIL" $(SIGNOFF_RESULTS)
+	  ! grep -q -v "^PASS" $(SIGNOFF_RESULTS)

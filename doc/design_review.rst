@@ -90,8 +90,9 @@ First review
        room for.
      - Strips leave room for hold cells. Each macro's clock pin is balanced against its driving registers.
      - hold after routing in the third full pass: func and bist met at every corner in ``signoff run``
-       (+0.045 ns at the fast corner in the flow's report) with 3,043 hold cells (``runs/third_pass.rst``);
-       hold in shift and capture is open (``signoff/pending``)
+       with 3,043 hold cells (``runs/third_pass.rst``). Shift and capture missed by 1.01 ns there, because
+       the test clock muxes took ``clk`` near the root and the flow repaired func only. The closure pass
+       balances the muxes at the clock tree and repairs hold in each test mode (``runs/closure.rst``)
    * - R11
      - medium
      - A throughput figure measured at line rate cannot exceed 50, and a set in flight at the snapshot gives
@@ -153,3 +154,59 @@ Second review
        becomes live and a weak sample merges into it.
      - Every set writes ``valid = 0`` into the expired ways that it read and does not otherwise write.
      - bench ``wrap`` (an entry scrubbed by a sub-threshold visit does not return after the wrap)
+
+Review of the closure changes
+-----------------------------
+
+The closure work changed the architecture in two places and the physical plan in four. Each was worked
+through against the third full pass's paths before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - C1
+     - high
+     - One ``clk`` cycle from ``read_addr`` through the register file's read mux to ``read_hold`` gathers
+       counters and BIST results from all three strips: -2.12 ns at the slow corner on 147 endpoints.
+     - Each strip registers its own read value, and the global and BIST values are registered too. The hold
+       register takes the registered values one cycle later. The port still answers at SCK edge 16.
+     - bench, every run with SPI reads (``make function``); a bench run with the new register file and the
+       old SPI wait fails on stale reads; setup in ``runs/closure.rst``
+   * - C2
+     - medium
+     - One ``core_run`` register drives about 4,000 reset pins over the die through repair chains: recovery
+       -21 ps in the third pass and -0.14 ns on the first closure placement, with 1.5 ns edges.
+     - A ``core_run`` copy for each channel strip, and every net with more than 32 reset pins gets a built
+       tree of at most 8 loads a buffer. Synthesis merges ``core_run`` with the first copy, so channel 0 and
+       the report path share one register and one tree.
+     - bench ``resets``; recovery in ``runs/closure.rst``
+   * - C3
+     - medium
+     - A bank's read data (6.5 ns after its clock at the slow corner) went through three repeaters to
+       registers placed far from the pin edge: -0.10 ns on channel 0.
+     - The registers that take ``A_DOUT`` are placed in front of their pins before legalization.
+     - bank read paths in ``runs/closure.rst``
+   * - C4
+     - medium
+     - In shift and capture each test clock mux takes ``clk`` near the root, so the registers behind it
+       are clocked 1.2 to 1.6 ns ahead of the register tree.
+     - Delay buffers in front of each mux's test input, up to the register tree's mean arrival, and hold
+       repair in each test mode.
+     - hold in shift and capture in ``runs/closure.rst``
+   * - C5
+     - low
+     - A gated clock leaf with a few far sinks kept a 763 ps edge at the typical corner.
+     - Every tree net whose register or bank clock pins exceed 0.25 ns at the slow corner gets a buffer
+       for each group of nearby pins, at the clock tree and again in the ECO.
+     - clock slew in ``runs/closure.rst``
+   * - C6
+     - low
+     - Hold cells placed next to the driver drove the whole wire to a far load, over 300 fF.
+     - Each hold cell goes to the middle of its loads, and electrical repair follows hold repair.
+     - electrical check in ``runs/closure.rst``

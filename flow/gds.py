@@ -27,11 +27,12 @@ metal_filled = os.path.join(args.work, "metal_filled.gds")
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
-NO_FILL = [(1, 23), (5, 23)]
+NO_FILL = [(1, 23), (5, 23), (8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (134, 23)]
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
+BOND_PAD = (41, 0)
 DENSITY = {"Activ": [(1, 0), (1, 22)], "GatPoly": [(5, 0), (5, 22)]}
-METALS = {"Metal1": (8, 2.0, 0.6), "Metal2": (10, 1.0, 0.5), "Metal3": (30, 2.0, 0.6), "Metal4": (50, 2.0, 0.6)}  # layer, square, spacing
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 
 
 def um(value, layout):
@@ -103,7 +104,10 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"{errors} cells without layout")
 
-# The monitor keep-out takes no device-layer fill.
+# The monitor keep-out takes no fill on any layer. The monitor is placed there later as a
+# finished layout with its own metal, so floating fill would have to be cut out again and
+# could land within spacing of its shapes. The 800 um windows around the corner make up
+# for its 62,500 um2 with the top-up fill below.
 keepout = db.Box(*[um(value, result) for value in args.keepout])
 for layer, datatype in NO_FILL:
     result_top.shapes(result.layer(layer, datatype)).insert(keepout)
@@ -165,23 +169,76 @@ top.fill_region(gatpoly_region, gatpoly_tile.cell_index(), db.Box(0, 0, gatpoly_
 top.fill_region(activ_region, activ_tile.cell_index(), db.Box(0, 0, activ_pitch, activ_pitch), origin)
 
 # METAL TOP-UP
-# The kit's metal fill keeps 1.5 to 2 um from other metal, which leaves Metal2 under its
-# 35% global and several 800 um windows of Metal1 to Metal4 under 25% over the routed
-# strips and the banks. Squares go into what is left, outside the kit's no-fill marks
-# and 1 um from TRANS: 2 um at 0.6 um spacing, and on Metal2, whose free space lies in
-# narrow gaps between the vertical wires, 1 um at 0.5 um spacing.
-trans = layer_region(layout, top, [TRANS]).sized(um(1.0, layout))
-no_metal_fill = layer_region(layout, top, [NO_METAL_FILL])
-for name, (layer, size, space) in METALS.items():
-    tile = layout.create_cell(f"ddp_{name.lower()}_fill")
-    half = space / 2.0
-    tile.shapes(layout.layer(layer, 22)).insert(db.Box(um(half, layout), um(half, layout), um(half + size, layout), um(half + size, layout)))
-    metal = layer_region(layout, top, [(layer, datatype) for datatype in (0, 2, 22)])
-    region = inside - metal.sized(um(space, layout)) - trans - no_metal_fill - layer_region(layout, top, [(layer, 23)])
-    pitch = um(size + space, layout)
-    top.fill_region(region, tile.cell_index(), db.Box(0, 0, pitch, pitch), origin)
-    area = layer_region(layout, top, [(layer, 0), (layer, 22)]).area()
-    print(f"{name} density {100.0 * area / chip_area:.1f}%", flush=True)
+# The kit's metal fill keeps 1.5 to 2 um from other metal, which leaves routed strips,
+# rows of filler cells between their rails, and Metal2 beside the vertical wires under
+# 25% in several 800 um windows. The space left after the kit's fill is filled with
+# polygons instead: 0.45 um from every metal shape and TRANS (0.42 um and 1 um in the
+# rules), cut on a 5 um grid with 1 um lanes, so a piece is at most 4 um and open ground
+# gets at most 64%. Pieces narrower than 1 um are removed by the opening, and any piece
+# that still breaks the fill width or space rules, or that the opening has grown past a
+# 45 degree edge (the pad ring's corner cells), is dropped. The kit's squares are kept
+# 0.6 um clear, so that no piece fits into their 2 um gaps on Metal3 to Metal5, which
+# would lift open ground to about 80% and the global density over its 60% limit.
+threads = int(os.environ.get("NUM_CORES", "4"))
+space = um(0.45, layout)
+kit_space = um(0.6, layout)
+half_width = um(0.5, layout)
+pitch = um(5.0, layout)
+lane = um(1.0, layout)
+tile = 20 * pitch
+
+lanes = db.Region()
+for position in range(die.left, die.right + 1, pitch):
+    lanes.insert(db.Box(position - lane // 2, die.bottom, position + lane // 2, die.top))
+for position in range(die.bottom, die.top + 1, pitch):
+    lanes.insert(db.Box(die.left, position - lane // 2, die.right, position + lane // 2))
+keep_clear = (layer_region(layout, top, [TRANS]).sized(um(1.0, layout) + space)
+              + layer_region(layout, top, [NO_METAL_FILL, BOND_PAD]))
+
+
+class Total(db.TileOutputReceiver):
+    def __init__(self):
+        self.area = 0
+
+    def put(self, ix, iy, tile_box, value, dbu, clip):
+        self.area += value
+
+
+for name, layer in METALS.items():
+    pieces = layout.layer(layer, 122)
+    total = Total()
+    processor = db.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = layout.dbu
+    processor.frame = die.to_dtype(layout.dbu)
+    processor.tile_size(tile * layout.dbu, tile * layout.dbu)
+    processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
+    processor.tile_border(2.0, 2.0)
+    for variable, datatype in (("drawn", 0), ("pin", 2), ("kit_fill", 22), ("no_fill", 23), ("slit", 24)):
+        processor.input(variable, top.begin_shapes_rec(layout.layer(layer, datatype)))
+    processor.input("inside", inside)
+    processor.input("lanes", lanes)
+    processor.input("keep_clear", keep_clear)
+    processor.output("pieces", layout, top.cell_index(), pieces)
+    processor.output("total", total)
+    processor.var("space", space)
+    processor.var("kit_space", kit_space)
+    processor.var("half_width", half_width)
+    processor.var("width", 2 * half_width)
+    processor.queue("""
+        var free = (_tile & inside) - (drawn + pin).sized(space) - kit_fill.sized(kit_space) - no_fill
+          - slit.sized(space) - keep_clear - lanes;
+        var candidates = free.sized(-half_width).sized(half_width);
+        var bad = candidates.width_check(width).polygons(1) + candidates.space_check(space).polygons(1)
+          + candidates.non_rectilinear + (candidates - free);
+        var kept = candidates - candidates.interacting(bad);
+        _output(pieces, kept);
+        _output(total, to_f(((drawn + kit_fill + kept - slit) & _tile).area));
+    """)
+    processor.execute(f"{name} top-up")
+    top.move(pieces, layout.layer(layer, 22))
+    layout.delete_layer(pieces)
+    print(f"{name} density {100.0 * total.area / chip_area:.1f}%", flush=True)
 
 for name, layers in DENSITY.items():
     area = layer_region(layout, top, layers).area()

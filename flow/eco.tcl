@@ -74,6 +74,19 @@ if {$step eq "hold"} {
   lock_unchanged $snapshot
   detailed_placement
   unlock
+
+  # Moving the cells to their sinks and legalizing them shortens some of their delays, which
+  # left a few endpoints 10 ps short. A second repair mends those where the cells now stand.
+  load_parasitics
+  if {[sta::worst_slack_cmd min] < 0} {
+    set settled [placement_snapshot]
+    set cells_second [llength [$block getInsts]]
+    repair_timing -hold -hold_margin 0.03 -verbose
+    incr added [expr {[llength [$block getInsts]] - $cells_second}]
+    lock_unchanged $settled
+    detailed_placement
+    unlock
+  }
   save_changed $snapshot
   load_parasitics
   record "[timing_line "$mode after"], $added hold cells"

@@ -147,6 +147,7 @@ module ddp_core #(
     // been idle for two cycles, whatever core_reset says.
     assign core_hold_next = core_reset || bist_running || bist_busy || !bist_idle;
 
+    (* keep *)
     always @(posedge clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin
             core_run <= 1'b0;
@@ -160,8 +161,8 @@ module ddp_core #(
     // CHANNEL RESET COPIES
     // Each channel strip takes the datapath reset from its own copy of core_run, which is
     // placed among the strip's registers. One register for the whole die missed recovery
-    // on its far loads. Each copy is a block of its own with keep, so that synthesis does
-    // not merge the copies back into core_run.
+    // on its far loads. core_run and each copy are blocks of their own with keep, so that
+    // synthesis does not merge them.
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : g_channel_run

@@ -23,12 +23,21 @@ module mbist_collar #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dout_q    <= {W{1'b0}};
+            dout_q <= {W{1'b0}};
+        end else begin
+            dout_q <= dout;
+        end
+    end
+
+    // The control registers are equal in every collar. Kept, so that synthesis does not
+    // merge them into one register whose fanout crosses the die.
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             compare_q <= 1'b0;
             expect_q  <= 1'b0;
             addr_q    <= 9'd0;
         end else begin
-            dout_q    <= dout;
             compare_q <= compare;
             expect_q  <= expect_bit;
             addr_q    <= compare_addr;

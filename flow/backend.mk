@@ -96,14 +96,17 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	grep "Number of violations" $(LOGS)/5_2_route.log | tail -n 1
 
 # ECO ON THE ROUTED DATABASE
-# Extraction of the routed design as the sign-off does it, hold repair in each test mode
-# without routing, then repair in func on both corners and an incremental route of every
-# net that the sessions touched. Each session's figures are in reports/5_3_eco.txt.
+# Extraction of the routed design as the sign-off does it, buffers on slow clock nets, hold
+# repair in each test mode without routing, then repair in func at every corner and an
+# incremental route of every net that the sessions touched. Each session's figures are in
+# reports/5_3_eco.txt.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	rm -f $(REPORTS)/5_3_eco.txt $(BUILD)/5_3_eco.changed
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=extract \
 	  $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
 	cp $(BUILD)/5_2_route.odb $@
+	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=clock \
+	  $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_clock.log flow/eco.tcl
 	for mode in $(TEST_MODES); do \
 	  $(BACKEND_ENV) SIGNOFF_MODE=$$mode CORNERS="$(ECO_CORNERS)" ECO_STEP=hold \
 	    $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_hold_$$mode.log flow/eco.tcl || exit 1; \

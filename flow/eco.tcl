@@ -61,14 +61,37 @@ proc save_changed {snapshot} {
   close $file
 }
 
+# CLOCK SLEW
+# Buffers on slow clock nets move the arrival at their registers, so they go in first, in a
+# session of their own, and every hold repair after them sees the new tree.
+if {$step eq "clock"} {
+  load_parasitics
+  set snapshot [placement_snapshot]
+  set ::clock_delay_count [llength [$block getInsts]]
+  set slow_clocks [slow_clock_groups 0.25 {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}]
+  estimate_parasitics -placement
+  foreach line [buffer_clock_groups $slow_clocks sg13g2_buf_8] {
+    record "slow clock net $line"
+  }
+  lock_unchanged $snapshot
+  detailed_placement
+  unlock
+  save_changed $snapshot
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
 # HOLD IN A TEST MODE
 # One session for each test mode, which adds and places hold cells without routing them.
+# The margin covers what the later routing of the changed nets takes back (up to 0.11 ns
+# at the fast corner with a margin of 0.03).
+set hold_margin 0.08
 if {$step eq "hold"} {
   load_parasitics
   record [timing_line "$mode before"]
   set snapshot [placement_snapshot]
   set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 0.03 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   set added [expr {[llength [$block getInsts]] - $cells_before}]
   move_hold_cells_to_sinks $snapshot
   lock_unchanged $snapshot
@@ -81,7 +104,7 @@ if {$step eq "hold"} {
   if {[sta::worst_slack_cmd min] < 0} {
     set settled [placement_snapshot]
     set cells_second [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 0.03 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
     incr added [expr {[llength [$block getInsts]] - $cells_second}]
     lock_unchanged $settled
     detailed_placement
@@ -96,8 +119,8 @@ if {$step eq "hold"} {
 
 # REPAIR IN FUNC
 # The last session marks the nets of the earlier sessions' cells for the incremental
-# route by connecting their pins again, then repairs clock slew, slew and capacitance,
-# setup by sizing and hold, all on the extracted wiring at both corners.
+# route by connecting their pins again, then repairs slew and capacitance, setup by sizing
+# and hold, all on the extracted wiring at every corner.
 load_parasitics
 exclude_forwarded_clock_paths
 record [timing_line "func before"]
@@ -125,19 +148,10 @@ foreach name $earlier {
   }
 }
 
-set ::clock_delay_count [llength [$block getInsts]]
-set slow_clocks [slow_clock_groups 0.25 {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}]
-if {[llength $slow_clocks] > 0} {
-  estimate_parasitics -placement
-  foreach line [buffer_clock_groups $slow_clocks sg13g2_buf_8] {
-    record "slow clock net $line"
-  }
-  load_parasitics
-}
 repair_electrical
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup -verbose
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set cells_hold [llength [$block getInsts]]
 move_hold_cells_to_sinks $snapshot
 repair_electrical

@@ -14,7 +14,7 @@ BIST_FAULT ?= u_ch2.u_way1.u_macro,100,3,1
 own_checks: scan_shift fourstate bist_netlist bist_netlist_fault em_check
 
 own_bad_inputs: scan_shift_cut scan_shift_swap fourstate_no_reset bist_netlist_missed_fault em_check_scaled \
-  power_window_case power_window_cut
+  power_window_case power_window_cut ir_map_bad
 
 # The scripts exit 1 when a check fails and 2 when it cannot run, so a bad input passes
 # only on exit 1.
@@ -123,3 +123,16 @@ power_window_case:
 power_window_cut:
 	$(call must_fail,$(PYTHON) tests/power_window.py tests/cases/power_window_cut.vcd --window-ns 300,\
 	  power window on a cut dump)
+
+.PHONY: ir_map ir_map_bad
+
+# IR DROP MAP
+# One map for each rail from the sign-off run's voltage files, on the 2,930 um die.
+IR_DIR ?= build/signoff/ir
+
+ir_map:
+	$(PYTHON) tests/ir_map.py $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv --die 2930 --out $(OWN)/ir_map
+
+ir_map_bad:
+	$(call must_fail,$(PYTHON) tests/ir_map.py tests/cases/ir_map_bad.csv --out $(OWN)/ir_map_bad,\
+	  IR map of a file with a cut row)

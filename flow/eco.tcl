@@ -118,75 +118,117 @@ if {$step eq "hold"} {
 }
 
 # REPAIR IN FUNC
-# The last session marks the nets of the earlier sessions' cells for the incremental
+# The last repair session marks the nets of the earlier sessions' cells for the incremental
 # route by connecting their pins again, then repairs slew and capacitance, setup by sizing
-# and hold, all on the extracted wiring at every corner.
-load_parasitics
-exclude_forwarded_clock_paths
-record [timing_line "func before"]
-set snapshot [placement_snapshot]
-set earlier {}
-if {[file exists $changed_file]} {
-  set handle [open $changed_file]
-  set earlier [lsort -unique [split [string trim [read $handle]] \n]]
-  close $handle
-}
-set cells_before [llength [$block getInsts]]
-
-global_route -start_incremental
-foreach name $earlier {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
+# and hold, all on the extracted wiring at every corner. Its hold cells stay where the
+# repair put them: one moved onto its load's routing cell got no guide from the
+# incremental route and was left open.
+if {$step eq "repair"} {
+  load_parasitics
+  exclude_forwarded_clock_paths
+  record [timing_line "func before"]
+  set snapshot [placement_snapshot]
+  set earlier {}
+  if {[file exists $changed_file]} {
+    set handle [open $changed_file]
+    set earlier [lsort -unique [split [string trim [read $handle]] \n]]
+    close $handle
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $iterm disconnect
-      $iterm connect $net
+  set cells_before [llength [$block getInsts]]
+
+  # The clock tree is left as built.
+  set tree_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clk* [$inst getName]]} {
+      lappend tree_cells [$inst getName]
     }
   }
-}
+  set_dont_touch [get_cells $tree_cells]
 
-repair_electrical
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup -verbose
-set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set cells_hold [llength [$block getInsts]]
-move_hold_cells_to_sinks $snapshot
-repair_electrical
-lock_unchanged $snapshot
-detailed_placement
-unlock
-
-# Nets on the cells of every session lose their wires and are routed again.
-set rerouted [destroy_changed_wires $snapshot]
-foreach name $earlier {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  global_route -start_incremental
+  foreach name $earlier {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
   }
-}
-global_route -end_incremental
-record "func repair: [expr {$cells_setup - $cells_before}] electrical and setup cells,\
-  [expr {$cells_hold - $cells_setup}] hold cells, [llength $earlier] cells of the test mode sessions,\
-  $rerouted nets routed again"
 
-detailed_route \
-  -output_drc $prefix.drc.rpt \
-  -droute_end_iter $iterations \
-  -verbose 1
+  # Connecting pins again leaves the parasitics out of step with the netlist (EST-0104).
+  load_parasitics
+  exclude_forwarded_clock_paths
+  repair_electrical
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup -verbose
+  set cells_setup [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set cells_hold [llength [$block getInsts]]
+  repair_electrical
+  lock_unchanged $snapshot
+  detailed_placement
+  unlock
+
+  # Nets on the cells of every session lose their wires and are routed again.
+  set rerouted [destroy_changed_wires $snapshot]
+  foreach name $earlier {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental
+  record "func repair: [expr {$cells_setup - $cells_before}] electrical and setup cells,\
+    [expr {$cells_hold - $cells_setup}] hold cells, [llength $earlier] cells of the test mode sessions,\
+    $rerouted nets routed again"
+
+  detailed_route \
+    -output_drc $prefix.drc.rpt \
+    -droute_end_iter $iterations \
+    -verbose 1
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
+# ANTENNAS AND FIGURES
+# Antennas are repaired in a session without the incremental global route, as after the
+# main detailed route. With those routes in memory the repair put diodes on the clock
+# trunk, whose rerouted wires broke minimum area. Any signal net still without wires
+# stops the stage.
 route_antennas $prefix.drc.rpt $iterations
 check_antennas -report_file $prefix.antennas.txt
 check_placement -verbose
 global_connect
+
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set core_pins 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      incr core_pins
+    }
+  }
+  if {$core_pins >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "[llength $open] signal nets have no wires after the ECO route: [lrange $open 0 9]"
+}
 
 # The database is written ahead of the extraction, which drops the router's patches.
 write_db $::env(BUILD)/5_3_eco.odb

@@ -1,0 +1,156 @@
+Closure passes
+==============
+
+We took the misses of the third full pass (``runs/third_pass.rst``) class by class to their causes, and
+made four passes on this machine with ``make BUILD=build/NAME backend``, each from synthesis unless said
+otherwise. Setup and hold below are read with the sign-off's extraction (one SPEF per corner, see
+``runs/timing_correlation.rst``), at the slow corner in func for setup and in shift for the test-mode hold.
+
+Passes
+------
+
+``base``
+  The third pass rebuilt from the committed scripts of that pass. Its figures equal the third pass's
+  sign-off figures: setup -2.118 ns on 147 endpoints, recovery -0.021 ns on 7, hold in shift -1.006 ns at
+  the slow corner and -0.503 ns at the fast one. It served the views, the power window, the fill and
+  the timing comparison.
+
+``p4``
+  The registered read stage (review C1), a ``core_run`` copy per channel, the read-data registers at the
+  bank edge (C3), the SPI registers held below their pads, the test clock muxes balanced (C4), slow clock
+  nets buffered (C5), hold cells at their sinks (C6), hold repair in shift and capture at the clock tree,
+  and the ECO stage. Its ECO stopped on a script fault (a variable of the slow clock query was overwritten
+  by a pin location), so p4 went no further than the detailed route.
+
+``p5``
+  p4 with the reset trees (C2), built on the same synthesis.
+
+``p6``
+  p5 with ``core_run`` and the BIST collars' control registers kept apart in synthesis.
+
+Causes and fixes
+----------------
+
+The SPI read path (-2.12 ns) gathered counters and BIST results from all three strips into
+``read_hold`` in one cycle. The read stage registers each strip's value next to its registers and the hold
+register takes the registered values one cycle later, so every piece of the read is one flop-to-flop
+step. None of the read paths is within 0.5 ns of the limit in p4 or later.
+
+The bank read paths (-0.10 ns on channel 0) ran from ``A_DOUT`` through three repeaters to registers that
+the placer had put up to 300 um away. The placement script puts every register whose D pin is on an
+``A_DOUT`` net in front of its pin before legalization (128 per 64-bit bank, 64 per 32-bit bank, since the
+engine and the BIST collar each register the word). At the clock tree of p4 the worst bank read has
++0.53 ns, against +0.10 ns in ``base``.
+
+The reset nets were buffered by the fanout repair into chains of small buffers up to eight deep, with
+1.5 ns edges. In p4 that gave -0.14 ns of recovery on the report arbiter's FIFO and -0.54 ns on channel 1's
+clock gate, whose enable is gated by the reset:
+
+.. code-block:: text
+
+   4    0.498    1.572    1.029    6.163 ^ fanout4260/X (sg13g2_buf_2)
+   6    0.494    1.557    1.368    7.531 ^ fanout4239/X (sg13g2_buf_2)
+                                    -0.139   slack (VIOLATED)
+
+Every net with more than 32 reset pins now gets a tree of ``sg13g2_buf_8`` with at most 8 loads a buffer,
+built by halving the loads along the longer side (three levels for 1,423 pins). Recovery in p5 has
++1.53 ns to spare.
+
+p5 then showed that synthesis had merged registers that are equal in every copy: ``core_run`` with the first
+channel copy, and the control registers of the eleven BIST collars (``expect_q``, ``compare_q``,
+``addr_q``) into those of ``u_ch0.u_collar0``. The one ``addr_q`` then fed every collar's ``fail_addr``
+across the die:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_ch0.u_collar0.expect_q$_DFF_PN0_
+   Endpoint: u_core.u_ch1.u_collar2.fail_addr[5]$_DFFE_PN0P_
+                                    -0.664   slack (VIOLATED)
+
+The RTL keeps these registers apart (``keep`` on their blocks), which p6 carries.
+
+In shift and capture, each test clock mux took ``clk`` near the root and its registers were clocked 1.2 to
+1.6 ns ahead of the register tree. Delay buffers in front of each mux's test input bring them to the tree's
+mean arrival (8 to 11 stages of ``sg13g2_buf_4``). Hold in shift at the clock tree went from -0.70 ns to
+-0.16 ns before repair. After the detailed route some 0.25 to 0.39 ns remain on 100 to 170 endpoints,
+which the ECO's shift session repairs with about 400 cells.
+
+Moving the hold cells to their sinks shortened some of their delays, and p5's shift session ended 12 ps
+short on two endpoints. The session now repairs a second time where the cells stand.
+
+The ECO loads the typical corner as well, for the banks' input slew limit. With three corners in one
+session the generated clocks' latencies mix and the func session reads a false -2.5 ns that the slow
+corner alone does not have. Repair then works on paths that are not short. This is a known cost of the
+setting, left as it is in this pass.
+
+The ECO of p5 left 24 signal nets open, which the sign-off's routing trace, LVS and parasitics checks
+found (the router itself reported no violation):
+
+.. code-block:: text
+
+   fail opens: 24 of 62642 signal nets open: net12513 (hold12513/X on Metal1 at 454.055 1683.068 um
+     does not reach _63749_/B), ...
+   fail rules/Min_Area/Metal3: 8 ...: clknet_1_0_2_core_clk at 491.040 1622.460 um, ...
+
+Fifteen of them are the nets of the func session's hold cells, which ``move_hold_cells_to_sinks`` had put
+on their loads' routing cells: the incremental global route gave them no guides (``getGuides`` is empty),
+and marking them again did not help. Guides drawn by hand stopped the router (DRT-0206). The other nets
+are clock trunk nets that the antenna repair had given diodes while the incremental routes were in
+memory; their new wires broke minimum area. The ECO now leaves the func session's hold cells where the
+repair puts them, marks no tree cell for change, repairs antennas in a session of its own and stops on any
+signal net without wires.
+
+Results
+-------
+
+All figures from the sign-off's extraction. p5's come from its sign-off run
+(``make signoff_checks SIGNOFF_FINAL=build/p5/6_final``), the others from the ECO's own timing on the
+routed database before its repair (``reports/5_3_eco.txt``) or from one-corner sessions on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - p4
+     - p5
+   * - setup WNS, func, slow (ns), after the detailed route
+     - -2.118
+     - -0.542
+     - -0.664
+   * - setup endpoints missing
+     - 147
+     - 49
+     - 118 (three corners loaded)
+   * - recovery WNS, slow (ns)
+     - -0.021
+     - -0.139
+     - +1.53
+   * - hold in shift, slow (ns), after the detailed route
+     - -1.006
+     - -0.253
+     - -0.390
+   * - hold cells of the ECO's shift session
+     - \-
+     - 275
+     - 408
+   * - sign-off setup, func, slow (ns)
+     - -2.118
+     - \-
+     - -0.491 (56 endpoints)
+   * - sign-off hold, fast (ns)
+     - +0.005
+     - \-
+     - -0.110 (80 endpoints, every mode)
+   * - sign-off clock slew, typical
+     - 763 ps
+     - \-
+     - met
+
+The remaining p5 setup misses all start at the merged collar registers (fixed in p6). The hold misses at
+the fast corner are paths whose hold cells were placed on estimates and then routed; the ECO's hold
+margin is now 0.08 ns. The bank BIST inputs miss their slew limit because the slew repair placed its
+buffer up to 820 um from the pin; ``repair_design`` runs without a wire length limit.
+
+What was not run on p5: the hand-off views, and the kit's DRC deck had not ended when this record was
+written.

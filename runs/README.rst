@@ -72,3 +72,30 @@ figure the run did not produce.
      - 0 router markers; kit deck not run
      - 1.034
      - ``third_pass.rst``, ``signoff.csv``
+   * - closure base: third pass rebuilt (``runs/closure.rst``)
+     - routed, filled, sealed GDS; views, power window, timing comparison
+     - -2.118 (sign-off extraction)
+     - -29.76
+     - +0.005 (fast); shift -1.006 (slow)
+     - 0
+     - 0 router markers; density windows fail with the old fill
+     - 1.034
+     - ``closure.rst``, ``timing_correlation.rst``
+   * - closure p4: read stage, bank-edge registers, test mux balance, ECO (commit c529974)
+     - detailed route; ECO stopped on a script fault
+     - -0.542
+     - -7.05
+     - shift -0.253 (slow)
+     - 0
+     - 0 router markers
+     - \-
+     - ``closure.rst``
+   * - closure p5: p4 with reset trees (scripts of commit 1f8566c)
+     - routed, filled, sealed GDS; ``make signoff_checks``
+     - -0.491
+     - -4.92
+     - -0.110 (fast)
+     - 0
+     - 24 open nets after the ECO; kit deck: see ``signoff/pending``
+     - \-
+     - ``closure.rst``

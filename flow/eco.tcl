@@ -136,15 +136,6 @@ if {$step eq "repair"} {
   }
   set cells_before [llength [$block getInsts]]
 
-  # The clock tree is left as built.
-  set tree_cells {}
-  foreach inst [$block getInsts] {
-    if {[string match clk* [$inst getName]]} {
-      lappend tree_cells [$inst getName]
-    }
-  }
-  set_dont_touch [get_cells $tree_cells]
-
   global_route -start_incremental
   foreach name $earlier {
     set inst [$block findInst $name]
@@ -159,6 +150,15 @@ if {$step eq "repair"} {
       }
     }
   }
+
+  # The clock tree is left as built.
+  set tree_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clk* [$inst getName]]} {
+      lappend tree_cells [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $tree_cells]
 
   # Connecting pins again leaves the parasitics out of step with the netlist (EST-0104).
   load_parasitics

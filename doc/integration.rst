@@ -364,18 +364,19 @@ The south-east corner of the core, 250 x 250 um from (2,325.20, 359.10) um to (2
 coordinates, is reserved for the process monitor of the fabrication line. It holds no standard cell, macro or
 signal wire. A hard placement blockage and routing obstructions on Metal1 to Metal5 keep them out, and the
 rows end at its edge, so no Metal1 rail or filler lies inside. The TopMetal1 and TopMetal2 straps of the power
-grid cross it. The GDS carries no-fill markers on Activ and GatPoly over it, while metal
-fill on Metal1 to Metal5 is drawn there as anywhere else. The design has no pad and no net for the monitor, and
+grid cross it. The GDS carries the kit's no-fill markers over it on Activ, GatPoly and every
+metal from Metal1 to TopMetal2, so no fill is drawn there. The design has no pad and no net for the monitor, and
 no supply pad lies within 250 um of the corner along either side.
 
-Known limits of this release
-----------------------------
+Known limits
+------------
 
-The design is not signed off. What is open stands in ``signoff/pending``:
+No release has been declared, and the design is not signed off. What is open stands in
+``signoff/pending``. As judged on closure pass p5:
 
-- Setup on the SPI read path from the register file and on bank read paths of channel 0. Hold in shift and
-  capture, where the flow does not repair hold. The report records' reset recovery, short by 21 ps.
-- Slew and capacitance on a few routed nets, and clock slew on one gated leaf.
-- The DRC deck on the third pass's GDS (not run), and the metal fill coverage windows.
+- Setup misses by up to 0.49 ns on the BIST collars' result registers and hold by up to 0.11 ns at the
+  fast corner. The collar cause is fixed in the RTL and not yet judged.
+- The ECO stage left 24 nets open, which also fails LVS, and 21 DRC markers on the rerouted clock trunk.
+- Slew on the banks' BIST inputs is over the limit.
 - The signal-layer check counts the bond pads' TopMetal2 pins as signal wires above Metal5.
-- The cell count at first synthesis, 45,937 at ``TAPS`` = 5, is 44% above the first estimate of 32,000 cells.
+- Power, IR and EM figures rest on a typical-corner analysis and are estimates.

@@ -96,6 +96,15 @@ figure the run did not produce.
      - -4.92
      - -0.110 (fast)
      - 0
-     - 24 open nets after the ECO; kit deck: see ``signoff/pending``
+     - kit deck 21 markers, all on the ECO's rerouted trunk; 24 open nets
+     - \-
+     - ``closure.rst``
+   * - closure p6: p5 with the collar and core_run registers kept apart (RTL of commit 1f8566c)
+     - detailed route; ECO stopped (DRT-0206)
+     - -1.822 (before the ECO)
+     - \-
+     - \-
+     - 0
+     - \-
      - \-
      - ``closure.rst``

@@ -154,3 +154,38 @@ buffer up to 820 um from the pin; ``repair_design`` runs without a wire length l
 
 What was not run on p5: the hand-off views, and the kit's DRC deck had not ended when this record was
 written.
+
+Sign-off of p5
+--------------
+
+The whole sign-off run of p5 ended in SIGNOFF FAIL with 22 groups passed. Beyond the slack and electrical
+misses above, every failure traces to the ECO's open nets: routing (24 opens, 21 rule markers on the
+rerouted trunk), LVS (the same opens), parasitics (the same nets unannotated) and the views' SPEF
+read-back. The kit's DRC deck on the whole filled chip leaves only those 21 trunk markers (M2.d to M5.d,
+M4.b): the fill windows, TopVia2 and slits pass. The clock slew is met (123 ps at the typical corner), so
+its pending row was stale, which the run reports as a failure of ``clocks``. The project's own checks all
+pass on p5: scan shift, four-state, netlist BIST with and without a fault (``runs/bist_scan.rst``), EM
+(``runs/ir_em.rst``), the routed floorplan check and the clock trunk check, each with its bad input.
+
+p6
+--
+
+p6 carries the RTL of commit 1f8566c. At the clock tree its worst setup was +0.05 ns, with the collar paths
+gone. After the detailed route it read -1.822 ns on channel 1's ``read_sample`` and on the report queue's
+``write_data``: a small gate drives a net that the router took round a bank row, with a 2 ns edge.
+
+.. code-block:: text
+
+   1    0.331    2.090    1.667   11.501 ^ _50396_/X (sg13g2_and4_1)
+   1    0.046    1.186    1.762   13.263 v _50401_/Y (sg13g2_nand4_1)
+                                    -1.822   slack (VIOLATED)
+
+Its ECO stopped twice. The first stop was ODB-0370: the tree cells were marked dont_touch before the
+earlier sessions' pins were connected again, and one of those cells was a slow-net clock buffer. The
+second stop was in the func session's detailed route, with DRT-0206 (checkConnectivity error), after 584
+cells of the test-mode sessions and 83 of the func session. That cause is not found yet, so p6 has no final
+database, and its figures above are from its routed database before the ECO.
+
+What is left for the ECO: a route of the test-mode sessions' cells that the router accepts (the local
+nets of cells moved onto their loads are the first suspect, as in p5), and a wire length limit in the slew
+repair for the long nets into the banks' BIST inputs and the detoured nets of p6.

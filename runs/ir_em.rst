@@ -11,8 +11,35 @@ Peak workload is the ``[power]`` window of ``signoff/ddp_chip.toml``, 77,900 to 
 ``test=workload``. ``tests/power_window.py`` found it as the heaviest 1,000 ``clk`` cycles of the final
 netlist's toggles (5,991.6 toggles per cycle, 1.294 times the whole run).
 
-Every figure here comes from the final database of the ``base`` build (the third pass rebuilt,
-``runs/closure.rst``), which is earlier than p5. The p4 to p6 changes have not been through power, IR or EM.
+Closure pass p5
+---------------
+
+The sign-off run of closure pass p5 (``make signoff_checks SIGNOFF_FINAL=build/p5/6_final``,
+``runs/closure.rst``) judged the same window on p5's final database. Its power is higher than the base
+build's, mostly in the clock tree (36.3 mW against 29.5 mW), which carries the test mux delay stages, the
+slow-net buffers and more hold cells.
+
+=======================================  ===================================================
+figure                                   p5 sign-off run
+=======================================  ===================================================
+power in the window (typical corner)     108.6 mW (clock 36.3, banks 22.9, pads 8.7)
+worst static drop, VDD                   7.84 mV, 0.653%, at ``u_core.u_ch2.u_engine.read_data[38]`` (1071.9, 2034.1) um
+worst static drop, VSS                   7.14 mV, 0.595%, at ``clkbuf_7_64_0_core_clk_regs`` (1378.0, 1901.6) um
+drop at 1.25 times, VDD / VSS            0.816% / 0.743% (scaled by hand, limit 2%)
+worst current density at 1.25 times      0.574 mA/um on a Metal1 cell pin, 96% of the derated limit (0.600)
+worst via at 1.25 times                  TopVia2 0.692 mA/cut, 12% of its derated limit
+=======================================  ===================================================
+
+The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are of this run (``tests/ir_map.py`` on
+its ``ir/*.voltage.csv``). The EM figures come from ``tests/em_check.py`` in the same ``make
+signoff_checks``, which passed with every layer and via layer under its limit. The Metal1 pins are the
+closest, at 96%. Like the base build's, these figures are estimates (see below).
+
+Base build
+----------
+
+The figures below come from the final database of the ``base`` build (the third pass rebuilt,
+``runs/closure.rst``).
 
 Estimates
 ---------
@@ -44,7 +71,7 @@ What was run
    * - drop maps
      - ``tests/ir_map.py`` on the window run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
        with ``--die 2930 --out runs``
-     - ``runs/ir_drop_vdd.png``, ``runs/ir_drop_vss.png``
+     - maps of this run, since replaced by those of the p5 run
 
 Power
 -----
@@ -102,8 +129,8 @@ own average over every grid node is 3.39 mV on VDD and 3.99 mV on VSS.
      - ``clkbuf_7_102_0_core_clk_regs`` at (1991.96, 1636.44), below row D's east banks
 
 At 1.25 times both rails reach a third of the 2% limit. The drop is highest in the cell rows that run along
-a bank's edge and lowest next to the pads. The maps show the worst node in each 10 um
-bin on a common scale of 0 to 6.40 mV, and mark the worst node with a cross. Grey bins hold no node, such as the
+a bank's edge and lowest next to the pads. The maps below are of the p5 run, not of this one: they show the worst node in each 10 um bin on a
+common scale of 0 to 7.84 mV, and mark the worst node with a cross. Grey bins hold no node, such as the
 banks and the blocked east part of row B.
 
 .. image:: ir_drop_vdd.png

@@ -1,16 +1,16 @@
 name,figure,value
 ddp_chip,bench_capacity_msps,57.55
 ddp_chip,bench_sample_rate_msps,50
-ddp_chip,cell_area_um2,1.03385e+06
+ddp_chip,cell_area_um2,1.07596e+06
 ddp_chip,core_area_um2,4.91748e+06
 ddp_chip,die_area_um2,8.5849e+06
-ddp_chip,excepted_endpoints,972
+ddp_chip,excepted_endpoints,964
 ddp_chip,exceptions,19
-ddp_chip,hold_slack_ns,-1.00608
+ddp_chip,hold_slack_ns,-0.10957
 ddp_chip,max_delays_ns,8.695
 ddp_chip,period_ns,8.695
-ddp_chip,power_mw,77.9061
-ddp_chip,setup_slack_ns,-2.11816
-ddp_chip,synth_cells,47436
-ddp_chip,timed_endpoints,99278
-ddp_chip,wire_length_um,5.04061e+06
+ddp_chip,power_mw,108.604
+ddp_chip,setup_slack_ns,-0.490664
+ddp_chip,synth_cells,47340
+ddp_chip,timed_endpoints,100964
+ddp_chip,wire_length_um,4.91352e+06

@@ -32,8 +32,9 @@ bench passes 17 of 17 on the RTL of commit 1f8566c.
 **Figures.** The table comes from the sign-off run of closure pass p5 (`runs/closure.rst`): scripts of
 commit 1f8566c with the RTL of commit 5ce95a2, built as `build/p5`, judged by
 `make signoff_checks SIGNOFF_FINAL=build/p5/6_final` (signoff 1.6d). Pass p5 still carries the merged
-collar registers, and its ECO left 24 nets open; both are fixed in the scripts and RTL of later commits,
-whose pass (p6) had not been judged when these figures were written.
+collar registers, and its ECO left 24 nets open. The RTL fix is in commit 1f8566c and the ECO fixes in
+later commits; their pass p6 stopped in the ECO (`runs/closure.rst`), so it has no sign-off figures. No
+`make signoff` from a clean checkout has been run on these commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,17 +46,20 @@ whose pass (p6) had not been judged when these figures were written.
 | setup slack, slow corner, func and bist | 0 or better | -0.491 ns on 56 endpoints (third pass: -2.118 on 147) | p5 sign-off, open |
 | hold slack, every mode and corner | 0 or better | -0.110 ns at the fast corner, 80 endpoints; shift and capture as func (third pass: -1.006 in shift) | p5 sign-off, open |
 | recovery and removal | 0 or better | met (third pass: -0.021 ns) | p5 sign-off |
-| clock slew, typical corner | 150 ps | met (third pass: 763 ps on 6 pins) | p5 sign-off |
+| clock slew, typical corner | 150 ps | 123 ps (third pass: 763 ps) | p5 sign-off |
 | slew and capacitance | Liberty and SDC limits | 17 bank BIST input pins over (worst 1.30 ns against 1.0 at the slow corner), one hold cell at 323 fF | p5 sign-off, open |
 | flow timing against sign-off | a few tens of ps | within 0.5 ps in every mode and corner | `runs/timing_correlation.rst` |
-| utilization, square core | 52% | die 2,930 um in the locked range | p5 sign-off (goals) |
-| static IR drop at 1.25 times peak power | 2% | 0.667% VDD, 0.662% VSS (0.534% and 0.529% at 100.1 mW, windowed) | `runs/ir_em.rst` (base build, estimate) |
-| grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | worst 65% of it (a Metal1 cell pin) | `runs/ir_em.rst` (base build) |
+| utilization, square core | 52% | 52.6% (die 8,584,900 um2, in the locked range) | p5 sign-off |
+| static IR drop at 1.25 times peak power | 2% | 0.816% VDD, 0.743% VSS (0.653% and 0.595% at the windowed 108.6 mW) | p5 sign-off, `runs/ir_em.rst` (estimate) |
+| grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | worst 96% of it (a Metal1 cell pin); vias 19% at most | `tests/em_check.py` on p5 (estimate) |
 | routing: opens, router rules | none | 24 nets open and 22 minimum-area and spacing markers from p5's ECO | p5 sign-off, open |
 | LVS | clean | 25 of 26 (the 24 open nets) | p5 sign-off, open |
-| DRC, kit deck with fill | clean | density windows pass on the whole chip (base build); the full deck on p5 had not ended | `flow/gds.py`, open |
+| DRC, kit deck with fill | clean | 21 markers, all on the clock trunk that p5's ECO rerouted; fill windows, TopVia2 and slits pass | p5 sign-off, open |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; the check counts the bond pads' TopMetal2 pins (tool row) | `make floorplan_check_final` |
-| core clock trunk width | twice minimum | every trunk piece 0.40 um (third pass) | `make clock_trunk_check` |
+| core clock trunk width | twice minimum | every trunk piece 0.40 um | `make clock_trunk_check` on p5 |
+| scan shift, four chains | balanced | 1,973, 1,973, 1,973 and 1,972 flops, no wrong bit | `runs/bist_scan.rst` (p5) |
+| memory BIST on the final netlist | pass, and a stuck bit found | all 11 pass in 48.8 us; the stuck bit read back with its macro and address | `runs/bist_scan.rst` (p5) |
+| hand-off views | built and read back | 8 of 9 (SPEF and func SDC fail on the open nets) | `make views` on p5 |
 
 What is closed:
 
@@ -64,8 +68,9 @@ What is closed:
 - The flow from synthesis to the GDS with the ECO stage, and flow timing that equals the sign-off's.
 - The SPI read path, the reset recovery, the clock slew and the test-mode hold at their causes (review rows
   C1 to C6 and R10); each shows in p5 and in the records of `runs/closure.rst`.
-- Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (100.1 mW against
-  77.9 mW over the whole run), found from gate-level toggles by `tests/power_window.py`.
+- Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (108.6 mW on p5;
+  100.1 mW against 77.9 mW over the whole run on the base build), found from gate-level toggles by
+  `tests/power_window.py`.
 - `make views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each read back.
 
 What is open (`signoff/pending`):
@@ -75,7 +80,9 @@ What is open (`signoff/pending`):
 - The ECO's incremental route left 24 nets open in p5 (fixed in the ECO script, not yet judged), which also
   fails LVS and the parasitics check.
 - Slew on the banks' BIST inputs.
-- The kit's DRC deck on a full pass with the new fill.
+- The kit's DRC deck: 21 markers on p5's rerouted clock trunk (the fill windows now pass).
+- The ECO of the pass after p5 (p6) stops in its detailed route (DRT-0206); p6 has no final database.
+- Release 1.0 is not declared: no clean-checkout `make signoff` has passed.
 - `routing:top_layer` is a `tool:` row: the check counts the chip's ports, which are the pad cells'
   TopMetal2 bond-pad pins, as signal nets above Metal5. The routed floorplan check's layer test stands in.
 
@@ -94,9 +101,11 @@ or an unconnected supply), `signoff run --early` on the placed database, and the
 deliberately bad input.
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `early`, `cell_count`, `floorplan_check`,
-`bank_pair_drc`, `layout_image`, `backend` (clock tree to GDS and the timing reports), `own_checks`,
-`clock_trunk_check`, and `signoff`, which rebuilds every stage, runs `signoff run` in every mode with
-`--record` and then the project's own checks on the final database. `build/` holds every result and can be a link to a cache folder.
+`bank_pair_drc`, `layout_image`, `backend` (clock tree, routing, the ECO stage `eco`, fill, GDS and the
+timing reports in every mode and corner), `views` and `views_bad` (the hand-off views and their read-back),
+`own_checks`, `clock_trunk_check`, and `signoff`, which rebuilds every stage, runs `signoff run` in every
+mode with `--record`, then the project's own checks and the views on the final database, and fails unless
+every step passed. `build/` holds every result and can be a link to a cache folder.
 
 ## Layout of the repository
 

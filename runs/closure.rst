@@ -182,10 +182,12 @@ gone. After the detailed route it read -1.822 ns on channel 1's ``read_sample`` 
 
 Its ECO stopped twice. The first stop was ODB-0370: the tree cells were marked dont_touch before the
 earlier sessions' pins were connected again, and one of those cells was a slow-net clock buffer. The
-second stop was in the func session's detailed route, with DRT-0206 (checkConnectivity error), after 584
-cells of the test-mode sessions and 83 of the func session. That cause is not found yet, so p6 has no final
-database, and its figures above are from its routed database before the ECO.
+second stop came after the func session had routed 584 cells of the test-mode sessions and 83 of its own
+with no router violation: the antenna session found 46 nets over the ratio, added diodes and stopped in
+its detailed route with DRT-0206 (checkConnectivity error). The cause is not found yet. The figures above
+are from p6's routed database before the ECO; its func session's database, without the antenna repair,
+was taken on to a GDS for a look at its timing, which is not a sign-off of p6.
 
-What is left for the ECO: a route of the test-mode sessions' cells that the router accepts (the local
-nets of cells moved onto their loads are the first suspect, as in p5), and a wire length limit in the slew
+What is left for the ECO: an antenna repair that the router completes after the ECO's route, and a wire
+length limit in the slew
 repair for the long nets into the banks' BIST inputs and the detoured nets of p6.

@@ -81,7 +81,7 @@ What is open (`signoff/pending`):
   fails LVS and the parasitics check.
 - Slew on the banks' BIST inputs.
 - The kit's DRC deck: 21 markers on p5's rerouted clock trunk (the fill windows now pass).
-- The ECO of the pass after p5 (p6) stops in its detailed route (DRT-0206); p6 has no final database.
+- The ECO of the pass after p5 (p6) stops in the detailed route after its antenna repair (DRT-0206).
 - Release 1.0 is not declared: no clean-checkout `make signoff` has passed.
 - `routing:top_layer` is a `tool:` row: the check counts the chip's ports, which are the pad cells'
   TopMetal2 bond-pad pins, as signal nets above Metal5. The routed floorplan check's layer test stands in.

@@ -191,3 +191,20 @@ was taken on to a GDS for a look at its timing, which is not a sign-off of p6.
 What is left for the ECO: an antenna repair that the router completes after the ECO's route, and a wire
 length limit in the slew
 repair for the long nets into the banks' BIST inputs and the detoured nets of p6.
+
+p6's func session database, finished and timed by ``make timing_final`` (the flow's timing, which equals
+the sign-off's, ``runs/timing_correlation.rst``), without the antenna repair:
+
+=====================================  =========================================================
+figure                                 p6 after the ECO's func session
+=====================================  =========================================================
+setup, func, slow                      -0.638 ns on 14 endpoints (TNS -1.97 ns)
+worst setup path                       ``u_rptq.read_valid`` to ``u_rptq.write_data[36]``, a detoured net
+setup on the read stage                ``read_addr`` to ``read_sample``, a few ps short on 6 endpoints
+hold, every mode, fast                 -0.037 ns (TNS -0.34 ns)
+hold, every mode, slow                 +0.105 ns
+recovery / removal, slow               +1.265 / +0.574 ns
+=====================================  =========================================================
+
+These figures are not a sign-off of p6: its antennas are not repaired (46 nets over the ratio).
+

@@ -33,7 +33,8 @@ bench passes 17 of 17 on the RTL of commit 1f8566c.
 commit 1f8566c with the RTL of commit 5ce95a2, built as `build/p5`, judged by
 `make signoff_checks SIGNOFF_FINAL=build/p5/6_final` (signoff 1.6d). Pass p5 still carries the merged
 collar registers, and its ECO left 24 nets open. The RTL fix is in commit 1f8566c and the ECO fixes in
-later commits; their pass p6 stopped in the ECO (`runs/closure.rst`), so it has no sign-off figures. No
+later commits; their pass p6 stopped in the ECO's antenna repair (`runs/closure.rst`), so it has no sign-off figures; its
+flow timing after the ECO's repair reads -0.638 ns of setup on 14 endpoints and -0.037 ns of hold. No
 `make signoff` from a clean checkout has been run on these commits.
 
 | target | limit | measured | run |

@@ -77,6 +77,8 @@ if {$step eq "clock"} {
   detailed_placement
   unlock
   save_changed $snapshot
+  # New buffers get their supply pins here, or the grid check finds them unconnected.
+  global_connect
   write_db $::env(BUILD)/5_3_eco.odb
   exit
 }
@@ -113,6 +115,7 @@ if {$step eq "hold"} {
   save_changed $snapshot
   load_parasitics
   record "[timing_line "$mode after"], $added hold cells"
+  global_connect
   write_db $::env(BUILD)/5_3_eco.odb
   exit
 }
@@ -197,16 +200,103 @@ if {$step eq "repair"} {
     -output_drc $prefix.drc.rpt \
     -droute_end_iter $iterations \
     -verbose 1
+  global_connect
   write_db $::env(BUILD)/5_3_eco.odb
   exit
 }
 
 # ANTENNAS AND FIGURES
-# Antennas are repaired in a session without the incremental global route, as after the
-# main detailed route. With those routes in memory the repair put diodes on the clock
-# trunk, whose rerouted wires broke minimum area. Any signal net still without wires
-# stops the stage.
-route_antennas $prefix.drc.rpt $iterations
+# The nets that the ECO routed again can break the antenna ratios. repair_antennas on
+# this database stopped its detailed route with DRT-0206 (checkConnectivity), and with
+# the repair session's routes in memory it put diodes on the clock trunk, whose rerouted
+# wires broke minimum area. Here the session finds the nets over the ratio itself, puts an
+# sg13g2_antennanp beside each of their far loads, and routes those nets again in an
+# incremental route, as the repair session routes its own nets. Clock nets get no diode:
+# they are listed, and the antenna check below reports them.
+proc antenna_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[ant::check_net_violation [$net getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc add_antenna_diodes {nets per_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lassign [$driver getLocation] dx dy
+    } else {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+      }
+    }
+    foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$per_net - 1}]] {
+      lassign $load distance x y
+      set inst [odb::dbInst_create $block $master "eco_antenna_[incr ::antenna_serial]"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr added
+    }
+  }
+  return $added
+}
+
+if {$step eq "antennas"} {
+  set ::antenna_serial 0
+  check_antennas
+  for {set round 1} {$round <= 2} {incr round} {
+    set clock_nets {}
+    set nets {}
+    foreach net [antenna_nets] {
+      if {[$net getSigType] eq "CLOCK" || [string match clk* [$net getName]]} {
+        lappend clock_nets [$net getName]
+      } else {
+        lappend nets $net
+      }
+    }
+    record "antenna round $round: [llength $nets] signal nets over the ratio,\
+      [llength $clock_nets] clock nets left as routed [lrange $clock_nets 0 9]"
+    if {[llength $nets] == 0} {
+      break
+    }
+    global_route -start_incremental
+    set snapshot [placement_snapshot]
+    set added [add_antenna_diodes $nets 4]
+    lock_unchanged $snapshot
+    detailed_placement
+    unlock
+    global_connect
+    set rerouted 0
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    global_route -end_incremental
+    record "antenna round $round: $added diodes, $rerouted nets routed again"
+    detailed_route \
+      -output_drc $prefix.drc.rpt \
+      -droute_end_iter $iterations \
+      -verbose 1
+  }
+}
+
 check_antennas -report_file $prefix.antennas.txt
 check_placement -verbose
 global_connect

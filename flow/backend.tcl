@@ -387,13 +387,9 @@ proc exclude_forwarded_clock_paths {} {
 
 # The SDC holds scan_en and test_mode by case analysis, and repair_design leaves a held
 # net alone, so both are freed for the electrical repair.
-# The wire length limit splits long nets: without it the slew repair put one buffer up to
-# 820 um from the banks' BIST inputs, and small gates drove nets that the router took round
-# a bank row with 2 ns edges.
-set ::max_wire_length 500
 proc repair_electrical {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::max_wire_length
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

@@ -185,6 +185,54 @@ foreach net [$block getNets] {
   }
 }
 
+# BIST INPUTS AT THE BANK EDGE
+# The BIST sequencer broadcasts its address, data and controls to all eleven banks, and
+# the slew repair left a buffer up to 820 um from a bank's A_BIST pins, past their 0.476 ns
+# limit at the typical corner. Each bank gets its own buffers just outside its pin edge,
+# at most 16 pins a buffer, and the repair below drives the long nets to them.
+set bist_buffer_count 0
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} {
+    continue
+  }
+  set box [$bank getBBox]
+  set bank_nets {}
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {![string match A_BIST_* $pin] || $pin eq "A_BIST_CLK" || $net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match *tie* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend bank_nets [$net getName] [list "[$bank getName]/$pin" $x $y]
+  }
+  dict for {name pins} $bank_nets {
+    foreach group [halve_groups $pins 16] {
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+      set y [lindex $group 0 2]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $edge_offset}]
+      } else {
+        set y [expr {[$box yMax] + $edge_offset}]
+      }
+      incr bist_buffer_count
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $group {lindex $pin 0}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name bist_input_$bist_buffer_count -net_name bist_input_net_$bist_buffer_count
+    }
+  }
+}
+puts "place: $bist_buffer_count BIST input buffers at the bank pin edges"
+
 # ELECTRICAL AND TIMING REPAIR
 # The SDC holds scan_en and test_mode by case analysis, and repair_design leaves a held
 # net alone. Both are freed for the electrical repair, so that the scan enable gets its

@@ -36,11 +36,8 @@ if {$step eq "global"} {
     }
   }
 
-  # The first route may end with a few gcells over capacity (4 on Metal5 at the report
-  # queue's banks after the 500 um wire limit). The repair rounds route again, and the
-  # overflow check after the last round stops the flow.
   pin_access
-  global_route -verbose -congestion_iterations 100 -allow_congestion \
+  global_route -verbose -congestion_iterations 100 \
     -congestion_report_file $prefix/5_1_grt.congestion.rpt
 
   # REPAIR ON GLOBAL ROUTES

@@ -208,3 +208,33 @@ recovery / removal, slow               +1.265 / +0.574 ns
 
 These figures are not a sign-off of p6: its antennas are not repaired (46 nets over the ratio).
 
+
+p7
+--
+
+p7 is p6 with three changes, built from an empty ``build/`` on a clean clone of the repository.
+
+- Every ECO session connects the supply pins of its new cells before it writes the database. p6's ECO
+  clock session added slow-net buffers without them, which the sign-off's grid and IR checks found.
+- The ECO repairs antennas itself. It asks the checker for every net over the ratio, puts an
+  ``sg13g2_antennanp`` beside each of the four loads farthest from the driver, and routes those nets again
+  in an incremental route, the same way that the repair session routes its own nets. Clock nets get no
+  diode and are listed in ``reports/5_3_eco.txt``.
+- The BIST sequencer's broadcast nets get one ``sg13g2_buf_4`` per bank and 16 pins just outside the
+  bank's pin edge, at placement (252 buffers on the eleven banks). The repair then drives the long nets
+  to those buffers, and no bank pin hangs on the end of a long wire.
+
+A first try of p7 used a wire length limit of 500 um in every ``repair_design`` instead of the BIST
+buffers. At the clock tree it inserted 1,300 buffers on 1,114 nets, and OpenROAD warned that the limit
+was below the length at which buffering pays for itself:
+
+.. code-block:: text
+
+   [WARNING RSZ-0065] max wire length less than 1471u increases wire delays.
+   [INFO RSZ-0037] Found 1114 long wires.
+   [INFO RSZ-0038] Inserted 1300 buffers in 1114 nets.
+
+The first global route then ended with 4 gcells over capacity on Metal5 at the report queue's banks
+(GRT-0116). Run again with the overflow allowed, the slew repair on the global routes called the
+incremental router, with its congestion iterations, for every buffer that it inserted, and had not
+finished after 40 minutes. Both changes were taken back, and the BIST buffers went in at placement.

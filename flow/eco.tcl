@@ -120,6 +120,56 @@ if {$step eq "hold"} {
   exit
 }
 
+# ANTENNAS
+# The nets that the ECO routes again can break the antenna ratios. The repair session
+# mends them after its own detailed route, while the incremental router holds the new
+# guides: a later session reads the main route's guides for those nets from the database,
+# and its detailed route stopped with DRT-0206 (checkConnectivity). Each net over the ratio
+# gets an sg13g2_antennanp beside each of its four loads farthest from the driver and is
+# routed again. Clock nets get no diode, and are listed in the figures.
+proc antenna_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[ant::check_net_violation [$net getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc add_antenna_diodes {nets per_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lassign [$driver getLocation] dx dy
+    } else {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+      }
+    }
+    foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$per_net - 1}]] {
+      lassign $load distance x y
+      set inst [odb::dbInst_create $block $master "eco_antenna_[incr ::antenna_serial]"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr added
+    }
+  }
+  return $added
+}
+
 # REPAIR IN FUNC
 # The last repair session marks the nets of the earlier sessions' cells for the incremental
 # route by connecting their pins again, then repairs slew and capacitance, setup by sizing
@@ -200,63 +250,7 @@ if {$step eq "repair"} {
     -output_drc $prefix.drc.rpt \
     -droute_end_iter $iterations \
     -verbose 1
-  global_connect
-  write_db $::env(BUILD)/5_3_eco.odb
-  exit
-}
 
-# ANTENNAS AND FIGURES
-# The nets that the ECO routed again can break the antenna ratios. repair_antennas on
-# this database stopped its detailed route with DRT-0206 (checkConnectivity), and with
-# the repair session's routes in memory it put diodes on the clock trunk, whose rerouted
-# wires broke minimum area. Here the session finds the nets over the ratio itself, puts an
-# sg13g2_antennanp beside each of their far loads, and routes those nets again in an
-# incremental route, as the repair session routes its own nets. Clock nets get no diode:
-# they are listed, and the antenna check below reports them.
-proc antenna_nets {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[ant::check_net_violation [$net getName]]} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
-proc add_antenna_diodes {nets per_net} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set added 0
-  foreach net $nets {
-    set driver [net_driver $net]
-    if {$driver ne "NULL"} {
-      lassign [$driver getLocation] dx dy
-    } else {
-      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
-      }
-    }
-    foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$per_net - 1}]] {
-      lassign $load distance x y
-      set inst [odb::dbInst_create $block $master "eco_antenna_[incr ::antenna_serial]"]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      incr added
-    }
-  }
-  return $added
-}
-
-if {$step eq "antennas"} {
   set ::antenna_serial 0
   check_antennas
   for {set round 1} {$round <= 2} {incr round} {
@@ -280,23 +274,26 @@ if {$step eq "antennas"} {
     lock_unchanged $snapshot
     detailed_placement
     unlock
-    global_connect
-    set rerouted 0
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
       }
     }
     global_route -end_incremental
-    record "antenna round $round: $added diodes, $rerouted nets routed again"
+    record "antenna round $round: $added diodes on [llength $nets] nets"
     detailed_route \
       -output_drc $prefix.drc.rpt \
       -droute_end_iter $iterations \
       -verbose 1
+    check_antennas
   }
+  global_connect
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
 }
 
+# FIGURES
+# The last session checks antennas, placement and open nets, and extracts every corner.
 check_antennas -report_file $prefix.antennas.txt
 check_placement -verbose
 global_connect

@@ -238,3 +238,25 @@ The first global route then ended with 4 gcells over capacity on Metal5 at the r
 (GRT-0116). Run again with the overflow allowed, the slew repair on the global routes called the
 incremental router, with its congestion iterations, for every buffer that it inserted, and had not
 finished after 40 minutes. Both changes were taken back, and the BIST buffers went in at placement.
+
+The second try of p7 went through placement, the clock tree and the routes with no overflow and no router
+violation. At global route every core path had -0.02 ns or better (the report port's forwarded-clock
+paths read -1.5 ns there, with both corners in one session, and are judged by the one-corner reports).
+The placement put 183 BIST input buffers at the bank edges. The ECO's clock session buffered three slow
+clock nets, the shift session added 682 hold cells (hold -0.200 to +0.033 ns) and the func session read
+-1.296 ns on 59 endpoints with three corners loaded, added 77 cells and routed 1,575 nets again with no
+router violation. The antenna session then found 49 signal nets and one clock trunk net over the ratio,
+added 101 diodes, and its detailed route stopped again:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     591010
+   [INFO DRT-0199]   Number of violations = 96.
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+   [ERROR DRT-0206] checkConnectivity error.
+
+So the stop does not come from ``repair_antennas``. A session that reads the ECO's database takes the
+guides stored there, which for the nets that the repair session routed again are still those of the main
+route, and its router cannot connect those nets within them. The antenna rounds now run in the repair
+session itself, after its detailed route, while the incremental router holds the new guides, and the
+last session only checks and extracts.

@@ -189,7 +189,11 @@ if {$step eq "repair"} {
   }
   set cells_before [llength [$block getInsts]]
 
+  # A net that an earlier session created has neither wires nor guides, and the incremental
+  # router, started on this database, does not know it: connected again it stayed unrouted
+  # (686 open nets). Such a net is made again in this session, with the same pins.
   global_route -start_incremental
+  set remade 0
   foreach name $earlier {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -197,12 +201,28 @@ if {$step eq "repair"} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[string match *_eco [$net getName]]} {
+        continue
+      }
+      if {[$net getWire] eq "NULL" && [llength [$net getBTerms]] == 0} {
+        set new_net [odb::dbNet_create $block "[$net getName]_eco"]
+        $new_net setSigType [$net getSigType]
+        foreach pin [$net getITerms] {
+          $pin disconnect
+          $pin connect $new_net
+        }
+        odb::dbNet_destroy $net
+        incr remade
+      } else {
         $iterm disconnect
         $iterm connect $net
       }
     }
   }
+  record "func repair: $remade nets of the earlier sessions made again"
 
   # The clock tree is left as built.
   set tree_cells {}

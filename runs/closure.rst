@@ -260,3 +260,19 @@ guides stored there, which for the nets that the repair session routed again are
 route, and its router cannot connect those nets within them. The antenna rounds now run in the repair
 session itself, after its detailed route, while the incremental router holds the new guides, and the
 last session only checks and extracts.
+
+With the antenna rounds in the repair session, both rounds routed clean (49 nets and 101 diodes, then 2
+nets and 6 diodes; the trunk net ``clknet_1_0_2_core_clk`` stays over the ratio without a diode), but
+the last session's open-net check stopped the stage:
+
+.. code-block:: text
+
+   Error: eco.tcl, 318 686 signal nets have no wires after the ECO route: clkslew_net_6414412825
+     clkslew_net_6414512826 clkslew_net_6414612827 net12828 net12829 ...
+
+These are the nets that the clock and hold sessions created, the outputs of their buffers and hold
+cells. They have neither wires nor guides in the database, and the incremental router started on that
+database does not take them up when their pins are connected again, so the detailed route never saw them
+and reported no violation. p5's fifteen open hold-cell nets and p6's open parasitics had the same cause.
+The repair session now makes each such net again, with the same pins, after the incremental route has
+started, so that the router knows it.

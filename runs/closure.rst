@@ -276,3 +276,38 @@ database does not take them up when their pins are connected again, so the detai
 and reported no violation. p5's fifteen open hold-cell nets and p6's open parasitics had the same cause.
 The repair session now makes each such net again, with the same pins, after the incremental route has
 started, so that the router knows it.
+
+With the nets made again, the ECO ended with every signal net routed, 53 nets and 103 diodes in the
+first antenna round and none over the ratio after it. p7 went on to the GDS and to the sign-off run.
+Its timing, one corner a session on the final extraction (``make timing_final``):
+
+=====================================  ==========================================================
+figure                                 p7 final
+=====================================  ==========================================================
+setup, func and bist, slow             -0.488 ns on 43 endpoints (TNS -2.68 ns)
+worst setup paths                      ``u_rptq.read_valid`` to ``u_rptq.write_data[36]`` (-0.49),
+                                       ``read_addr`` to channel 1's ``read_sample`` (-0.18), channel 0
+                                       way 1 ``A_DOUT`` to the engine's ``read_data`` (-0.07)
+hold, every mode, fast                 -0.066 ns on 81 endpoints (TNS -1.01 ns), scan inputs of the
+                                       collars' ``dout_q`` and the read stage
+hold, every mode, slow                 +0.142 ns
+recovery / removal, func slow          +1.395 / +0.577 ns
+bank BIST input slew, typical          met on every pin (p5: 0.64 ns against 0.476)
+=====================================  ==========================================================
+
+The checks that ran on p7's final database before the whole run ended (``signoff run --only
+routing,antenna,parasitics,electrical,grid``):
+
+- antenna and grid pass (p6: grid failed on the clock session's buffers without supply pins).
+- electrical: the only misses are the 40 BIST input buffers that drive 16 bank pins each, against
+  Liberty's fanout limit of 8. The placement script grouped 16 pins a buffer; it should have been 8.
+- routing: 9 clock trunk nets open and 21 rule markers on them (minimum area on Metal2 to Metal5, two
+  Metal2 spacing markers on ``core_clk``). The same check on p7's routed database before the ECO
+  (``5_2_route.odb``) finds no open and no marker, so the ECO's detailed routes re-route trunk nets,
+  which carry the ``clock_trunk`` non-default rule, and leave them open without a router violation.
+  Their wires differ between the two databases while their guides are those of the main route.
+  This is the cause of p5's trunk markers too, which we had put down to diodes.
+- parasitics: the same 9 trunk nets.
+
+What is left for the next pass: keep the ECO's detailed route off the trunk nets (their wiring fixed
+or obstructed during the ECO), and 8 pins a BIST input buffer.

@@ -108,3 +108,21 @@ figure the run did not produce.
      - \-
      - \-
      - ``closure.rst``
+   * - closure p7, first try: 500 um wire limit in the slew repair (commit 2ec9b0a)
+     - global route stopped (GRT-0116); with the overflow allowed, the repair on global routes did not end
+     - \-
+     - \-
+     - \-
+     - 4 (Metal5)
+     - \-
+     - \-
+     - ``closure.rst``
+   * - closure p7: BIST input buffers at the bank edges, ECO antennas and remade nets (commit d3a50b6)
+     - routed, filled, sealed GDS; ``make signoff`` from an empty ``build/``
+     - -0.488
+     - -2.68
+     - -0.066
+     - 0
+     - 21 router markers and 9 open nets, all on clock trunk nets that the ECO re-routed
+     - 1.100
+     - ``closure.rst``

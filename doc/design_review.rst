@@ -91,8 +91,11 @@ First review
      - Strips leave room for hold cells. Each macro's clock pin is balanced against its driving registers.
      - hold after routing in the third full pass: func and bist met at every corner in ``signoff run``
        with 3,043 hold cells (``runs/third_pass.rst``). Shift and capture missed by 1.01 ns there, because
-       the test clock muxes took ``clk`` near the root and the flow repaired func only. The closure pass
-       balances the muxes at the clock tree and repairs hold in each test mode (``runs/closure.rst``)
+       the test clock muxes took ``clk`` near the root and the flow repaired func only. The closure passes
+       balance the muxes at the clock tree and repair hold in each test mode. In closure pass p7 (the
+       release run, ``runs/closure.rst``) hold is met at the slow corner in every mode (+0.142 ns) and
+       shift and capture no longer differ from func. Open: -0.066 ns at the fast corner on 81 endpoints
+       in every mode, among them one bank ``A_DIN`` pin at -0.02 ns, which the ECO's routing took back
    * - R11
      - medium
      - A throughput figure measured at line rate cannot exceed 50, and a set in flight at the snapshot gives
@@ -210,3 +213,22 @@ through against the third full pass's paths before the change.
      - Hold cells placed next to the driver drove the whole wire to a far load, over 300 fF.
      - Each hold cell goes to the middle of its loads, and electrical repair follows hold repair.
      - electrical check in ``runs/closure.rst``
+   * - C7
+     - medium
+     - The BIST sequencer broadcasts address, data and controls to all eleven banks. The slew repair left
+       a buffer up to 820 um from a bank's ``A_BIST`` pins: 1.30 ns at the slow corner against 1.0, and
+       0.64 ns at the typical corner against the pins' 0.476.
+     - Buffers in front of each bank's pin edge, placed before legalization, and the repair drives the
+       long nets to them.
+     - electrical check of closure pass p7 (``runs/closure.rst``): every bank pin's slew is met at every
+       corner. Open: 40 of these buffers drive 16 pins against Liberty's fanout limit of 8
+   * - C8
+     - high
+     - The ECO runs in several sessions. Nets that the clock and hold sessions create have no wires or
+       guides, and the repair session's incremental router, started on the database, does not route them:
+       686 open nets with no router violation. A later session takes the main route's guides for the nets
+       that the ECO routed again, and its detailed route stops with DRT-0206.
+     - The repair session makes those nets again so that its router knows them, and repairs antennas
+       after its own detailed route. The last session only checks, with a stop on any unrouted signal net.
+     - ECO of closure pass p7: no signal net open, antenna check passed. Open: the ECO's detailed routes
+       re-route clock trunk nets and leave 9 of them open (routing check of p7)

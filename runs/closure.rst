@@ -311,3 +311,24 @@ routing,antenna,parasitics,electrical,grid``):
 
 What is left for the next pass: keep the ECO's detailed route off the trunk nets (their wiring fixed
 or obstructed during the ECO), and 8 pins a BIST input buffer.
+
+Probe: a fixed trunk in the ECO
+-------------------------------
+
+The detailed router takes a net as fixed, and leaves its wiring alone, when the net's wire starts with a
+FIXED path. As a probe, outside the committed scripts, we gave each of the 30 trunk wires of p7's routed
+database a one-point FIXED path in front of its own paths (decoded and re-encoded with odb's wire encoder)
+at the start of the ECO's repair session, and ran the ECO again on the same database. The routing check
+of the repair session's database then read:
+
+.. code-block:: text
+
+   fail opens: 2 of 64140 signal nets open: clknet_1_1_3_core_clk_regs ..., clknet_2_3_0_core_clk_regs ...
+   fail rules/Metal_Spacing/Metal2: 3 ... _03618_ and clknet_2_3_2_core_clk_regs at 1891.490 2096.407 um, ...
+
+against 9 open trunk nets and 21 markers without it. The minimum-area markers are gone, and 28 of the 30
+trunk nets are whole. The two that remain lost their wires altogether, both at
+``clkbuf_2_3_0_core_clk_regs``, so the last session's open-net check stopped the stage; three signal
+wires were routed at the LEF's spacing next to the trunk's wider rule. The probe is not in the scripts,
+because as it stands it stops the flow. It points at the fix for the next pass: keep the trunk fixed in
+the ECO, and find why the router drops those two wires.

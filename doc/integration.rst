@@ -127,7 +127,7 @@ and all six VSS pads as the only sources.
      - 6: west 13, north 13, east 14, south 1, 3 and 5
      - 1.2 V
      - 1.08 V to 1.32 V
-     - to be filled from the peak-power run (peak power over six pads at 1.2 V)
+     - 91.9 mA in all, about 15.3 mA a pad (estimate below)
    * - ``VSS``
      - 6: west 14, north 10, east 11, south 2, 4 and 6
      - 0 V
@@ -144,9 +144,10 @@ and all six VSS pads as the only sources.
      -
      - as ``IOVDD``
 
-The only measured core power so far is the average over the whole testbench workload in the third full pass
-(``signoff run``, typical corner): 77.9 mW, which is 64.9 mA in all and 10.8 mA for each VDD pad. The heaviest
-window of the workload lies above that average.
+The core current is the power of the heaviest window of the testbench workload on the release database
+(``signoff run`` at the typical corner, ``runs/ir_em.rst``): 110.3 mW, which is 91.9 mA at 1.2 V. The share
+of each pad assumes an even split over the six pads. It rests on the banks' typical-only model and is an
+estimate. The average over the whole workload is lower (77.9 mW on the third full pass).
 
 The I/O current is an estimate from the board loads, not from a run. ``rpt_clk`` drives 10 pF at 57.5 MHz,
 which is 1.9 mA at 3.3 V. Each of the 17 report data and valid pins changes at most once a beat, at most
@@ -371,12 +372,18 @@ no supply pad lies within 250 um of the corner along either side.
 Known limits
 ------------
 
-No release has been declared, and the design is not signed off. What is open stands in
-``signoff/pending``. As judged on closure pass p5:
+Release 1.0 is not signed off. What is open stands in ``signoff/pending``, as judged by the release
+run on closure pass p7 (``runs/closure.rst``):
 
-- Setup misses by up to 0.49 ns on the BIST collars' result registers and hold by up to 0.11 ns at the
-  fast corner. The collar cause is fixed in the RTL and not yet judged.
-- The ECO stage left 24 nets open, which also fails LVS, and 21 DRC markers on the rerouted clock trunk.
-- Slew on the banks' BIST inputs is over the limit.
+- Setup misses by up to 0.49 ns at the slow corner on 43 endpoints in func and bist, on nets that the
+  router took round a bank row and on channel 0's bank reads. Hold misses by up to 0.066 ns at the
+  fast corner on 81 endpoints in every mode.
+- Nine clock trunk nets are open in the layout, with 21 routing rule markers on them, which the ECO's
+  detailed routes left. LVS and the parasitics check fail on the same nets.
+- Forty BIST input buffers at the bank edges drive 16 pins each, against the cell library's fanout
+  limit of 8. The slew at every bank pin is met.
+- At 1.25 times peak power, three Metal1 cell pin segments next to the report queue's banks carry up to
+  109% of 60% of the DC current limit. Every wire and via of the grid is under it.
+- The SPEF and func SDC views fail their read-back on the open trunk nets.
 - The signal-layer check counts the bond pads' TopMetal2 pins as signal wires above Metal5.
 - Power, IR and EM figures rest on a typical-corner analysis and are estimates.

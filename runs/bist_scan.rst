@@ -1,9 +1,9 @@
 BIST and scan on the final netlist
 ==================================
 
-Both runs are the project's own checks in ``make signoff_checks SIGNOFF_FINAL=build/p5/6_final``, on the
-netlist written from the final database of closure pass p5 (``runs/closure.rst``), with the cells' Liberty
-models and the banks' simulation models. Neither has been run on a released database: no release exists.
+Both runs are the project's own checks in the release run (``make signoff`` at commit d3a50b6), on the
+netlist written from the final database of release 1.0, closure pass p7 (``runs/closure.rst``), with the
+cells' Liberty models and the banks' simulation models.
 
 Scan shift
 ----------
@@ -14,14 +14,15 @@ Scan shift
 =======  ======  ============  =====
 chain    length  bits checked  wrong
 =======  ======  ============  =====
-0        1,973   201           0
-1        1,973   201           0
-2        1,973   201           0
-3        1,972   202           0
+0        2,001   201           0
+1        2,001   201           0
+2        2,000   202           0
+3        2,000   202           0
 =======  ======  ============  =====
 
-The chains differ by one flop. The run ends at 87 us of simulated time. Its bad inputs, a cut link and a
-plain flop swapped into chain 1, fail as they must (``make own_bad_inputs``).
+The chains differ by one flop. They are 27 or 28 flops longer than on p5, which was built from the RTL
+before commit 1f8566c. Its bad inputs, a cut link and a plain flop swapped into chain 1, fail as they must
+(``make own_bad_inputs``).
 
 Memory BIST
 -----------

@@ -11,6 +11,32 @@ Peak workload is the ``[power]`` window of ``signoff/ddp_chip.toml``, 77,900 to 
 ``test=workload``. ``tests/power_window.py`` found it as the heaviest 1,000 ``clk`` cycles of the final
 netlist's toggles (5,991.6 toggles per cycle, 1.294 times the whole run).
 
+Release run (closure pass p7)
+-----------------------------
+
+The release run (``make signoff`` at commit d3a50b6, ``runs/closure.rst``) judged the same window on the
+release database. Its power is 1.7 mW above p5's, with the BIST input buffers and the ECO's diodes and
+hold cells.
+
+=======================================  ===================================================
+figure                                   release run
+=======================================  ===================================================
+power in the window (typical corner)     110.3 mW (internal 82.7, switching 27.6)
+worst static drop, VDD                   8.35 mV, 0.696%, at ``clkload549`` (977.7, 2034.1) um
+worst static drop, VSS                   7.05 mV, 0.587%, at ``clkbuf_leaf_413_core_clk_regs`` (1987.2, 1614.4) um
+drop at 1.25 times, VDD / VSS            0.870% / 0.734% (scaled by hand, limit 2%)
+worst current density at 1.25 times      0.655 mA/um on a Metal1 cell pin, 109% of the derated limit (0.600)
+worst Metal1 wire at 1.25 times          0.422 mA/um, 70% of the derated limit
+worst via at 1.25 times                  TopVia2 0.705 mA/cut, 12% of its derated limit
+=======================================  ===================================================
+
+The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are now of this run (``make ir_map`` on its
+``ir/*.voltage.csv``). ``tests/em_check.py`` failed in this run: three Metal1 cell pin segments are over
+the derated limit, at 107 to 109%, two of them on VSS at (2030.1, 1614.1) um and one on VDD at (2060.7,
+1610.1) um, next to the report queue's banks at the east end of row D, where the VSS drop is also worst.
+Every wire, via and strap is under its limit. The cells on those pins were not identified in this run.
+These figures are estimates, for the reasons below.
+
 Closure pass p5
 ---------------
 
@@ -30,8 +56,8 @@ worst current density at 1.25 times      0.574 mA/um on a Metal1 cell pin, 96% o
 worst via at 1.25 times                  TopVia2 0.692 mA/cut, 12% of its derated limit
 =======================================  ===================================================
 
-The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are of this run (``tests/ir_map.py`` on
-its ``ir/*.voltage.csv``). The EM figures come from ``tests/em_check.py`` in the same ``make
+The maps of this run (``tests/ir_map.py`` on its ``ir/*.voltage.csv``) were replaced by those of the
+release run. The EM figures come from ``tests/em_check.py`` in the same ``make
 signoff_checks``, which passed with every layer and via layer under its limit. The Metal1 pins are the
 closest, at 96%. Like the base build's, these figures are estimates (see below).
 
@@ -129,8 +155,8 @@ own average over every grid node is 3.39 mV on VDD and 3.99 mV on VSS.
      - ``clkbuf_7_102_0_core_clk_regs`` at (1991.96, 1636.44), below row D's east banks
 
 At 1.25 times both rails reach a third of the 2% limit. The drop is highest in the cell rows that run along
-a bank's edge and lowest next to the pads. The maps below are of the p5 run, not of this one: they show the worst node in each 10 um bin on a
-common scale of 0 to 7.84 mV, and mark the worst node with a cross. Grey bins hold no node, such as the
+a bank's edge and lowest next to the pads. The maps below are of the release run, not of this one: they show the worst node in each 10 um bin on a
+common scale from 0 to the release run's worst drop, and mark the worst node with a cross. Grey bins hold no node, such as the
 banks and the blocked east part of row B.
 
 .. image:: ir_drop_vdd.png
@@ -191,7 +217,7 @@ worst:
 What was not run
 ----------------
 
-* No power, IR or EM analysis of p4, p5 or p6.
+* No power, IR or EM analysis of p4 or p6.
 * The drop is static, with ideal supplies at the pads' TopMetal2 pins. Bond wires, package and dynamic
   drop are not analysed.
 * ``IOVDD`` and ``IOVSS`` are not analysed, since they feed no core cell or bank.

@@ -10,82 +10,91 @@ routed cells and 11 SRAM macros.
 
 ![Routed ddp_chip](runs/6_final.png)
 
-The picture is the routed and filled design of the closure pass p5 (`runs/closure.rst`): banks in six rows
-with their pin edges facing three logic strips, the report-queue banks at the east end of row D, the blocked
-east part of row B, and the process-monitor keep-out in the south-east corner.
+The picture is the routed and filled design of release 1.0 (closure pass p7, `runs/closure.rst`): banks
+in six rows with their pin edges facing three logic strips, the report-queue banks at the east end of row D,
+the blocked east part of row B, and the process-monitor keep-out in the south-east corner.
 
 ## Status
 
-The design is **not signed off**. Only a `signoff run` that ends in SIGNOFF PASS signs it off, and no
-release has been declared.
+**Release 1.0 is commit d3a50b6, and it is not signed off.** Its `make signoff`, started with `build/`
+empty on a clean clone, ended in SIGNOFF OPEN: 22 groups pass, and every miss stands in `signoff/pending`.
+Only SIGNOFF PASS signs the design off. The clone started at commit e3534c6; its ECO stage stopped twice
+(`runs/closure.rst`), and the run went on at commits 3637287 and d3a50b6, which change only
+`flow/eco.tcl`, so that the stamps reran the ECO and every later stage and nothing before it. Later
+commits change only documents and records.
 
-**Sizes.** The measured cell count is the planned size: 46,485 cells at first synthesis without buffers
-and ties at `TAPS` = 5, against the requirements' estimate of about 32,000 (`runs/cell_count.rst` gives
-the reason: the kit's cells are smaller than the estimate assumed, so the count is 44% over with 11% more
-area). The outline is the locked goal: core 2,220 um, die 2,930 um.
+**Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
+in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of
+about 32,000 (`runs/cell_count.rst` gives the reason: the kit's cells are smaller than the estimate assumed,
+so the count is 44% over with 11% more area). The outline is the locked goal: core 2,220 um, die 2,930 um.
 
 **RTL.** The RTL freeze of commit 27c62ca was reopened by the closure work for three changes, each in
 `doc/design_review.rst` (C1, C2): the registered SPI read stage, a `core_run` copy per channel strip, and
-`keep` on `core_run` and the BIST collars' control registers so that synthesis no longer merges them. The
-bench passes 17 of 17 on the RTL of commit 1f8566c.
+`keep` on `core_run` and the BIST collars' control registers so that synthesis no longer merges them.
 
-**Figures.** The table comes from the sign-off run of closure pass p5 (`runs/closure.rst`): scripts of
-commit 1f8566c with the RTL of commit 5ce95a2, built as `build/p5`, judged by
-`make signoff_checks SIGNOFF_FINAL=build/p5/6_final` (signoff 1.6d). Pass p5 still carries the merged
-collar registers, and its ECO left 24 nets open. The RTL fix is in commit 1f8566c and the ECO fixes in
-later commits; their pass p6 stopped in the ECO's antenna repair (`runs/closure.rst`), so it has no sign-off figures; its
-flow timing after the ECO's repair reads -0.638 ns of setup on 14 endpoints and -0.037 ns of hold. No
-`make signoff` from a clean checkout has been run on these commits.
+**Figures.** The table comes from the release run (`make signoff` at commit d3a50b6, signoff 1.6d), its
+`signoff run` and the project's own checks on its final database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, lowest channel (`bench_sample_rate_msps`) | at least 50 | 50.0 | p5 sign-off, bench run `test=workload` |
-| capacity at 62.5 MS/s offered | 57.5 M sets/s | 57.55 | bench run `test=overrate` |
-| bench runs on RTL and on the final netlist | all pass | 17 of 17, gatesim 24 of 24 | p5 sign-off |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | p5 sign-off |
-| cells, planned size | 46,485 at first synthesis | 46,485 | `flow/synth.tcl` report of p6 |
-| setup slack, slow corner, func and bist | 0 or better | -0.491 ns on 56 endpoints (third pass: -2.118 on 147) | p5 sign-off, open |
-| hold slack, every mode and corner | 0 or better | -0.110 ns at the fast corner, 80 endpoints; shift and capture as func (third pass: -1.006 in shift) | p5 sign-off, open |
-| recovery and removal | 0 or better | met (third pass: -0.021 ns) | p5 sign-off |
-| clock slew, typical corner | 150 ps | 123 ps (third pass: 763 ps) | p5 sign-off |
-| slew and capacitance | Liberty and SDC limits | 17 bank BIST input pins over (worst 1.30 ns against 1.0 at the slow corner), one hold cell at 323 fF | p5 sign-off, open |
-| flow timing against sign-off | a few tens of ps | within 0.5 ps in every mode and corner | `runs/timing_correlation.rst` |
-| utilization, square core | 52% | 52.6% (die 8,584,900 um2, in the locked range) | p5 sign-off |
-| static IR drop at 1.25 times peak power | 2% | 0.816% VDD, 0.743% VSS (0.653% and 0.595% at the windowed 108.6 mW) | p5 sign-off, `runs/ir_em.rst` (estimate) |
-| grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | worst 96% of it (a Metal1 cell pin); vias 19% at most | `tests/em_check.py` on p5 (estimate) |
-| routing: opens, router rules | none | 24 nets open and 22 minimum-area and spacing markers from p5's ECO | p5 sign-off, open |
-| LVS | clean | 25 of 26 (the 24 open nets) | p5 sign-off, open |
-| DRC, kit deck with fill | clean | 21 markers, all on the clock trunk that p5's ECO rerouted; fill windows, TopVia2 and slits pass | p5 sign-off, open |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the check counts the bond pads' TopMetal2 pins (tool row) | `make floorplan_check_final` |
-| core clock trunk width | twice minimum | every trunk piece 0.40 um | `make clock_trunk_check` on p5 |
-| scan shift, four chains | balanced | 1,973, 1,973, 1,973 and 1,972 flops, no wrong bit | `runs/bist_scan.rst` (p5) |
-| memory BIST on the final netlist | pass, and a stuck bit found | all 11 pass in 48.8 us; the stuck bit read back with its macro and address | `runs/bist_scan.rst` (p5) |
-| hand-off views | built and read back | 8 of 9 (SPEF and func SDC fail on the open nets) | `make views` on p5 |
+| throughput, lowest channel (`bench_sample_rate_msps`) | at least 50 | 50.0 | release run, bench run `test=workload` |
+| capacity at 62.5 MS/s offered | 57.5 M sets/s | 57.55 | release run, bench run `test=overrate` |
+| bench runs on RTL and on the final netlist | all pass | 17 of 17, gatesim 24 of 24 | release run |
+| coverage, lines / branches | 90% | 100% / 99.1% | release run |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | release run |
+| cells, planned size | 46,485 at first synthesis | 46,397 (sign-off count, buffers and ties aside) | release run |
+| setup slack, slow corner, func and bist | 0 or better | -0.488 ns on 43 endpoints (third pass: -2.118 on 147) | release run, open |
+| hold slack at the fast corner, every mode | 0 or better | -0.066 ns on 81 endpoints in every mode (third pass: -1.006 in shift) | release run, open |
+| hold slack at the slow corner, every mode | 0 or better | +0.142 ns | release run |
+| recovery and removal | 0 or better | met, +1.395 / +0.577 ns (third pass: -0.021 ns) | release run |
+| port budgets and port skew, every mode and corner | the specification's | met | release run (`sdc`, `clocks`) |
+| clock slew, typical corner | 150 ps | 104 ps (third pass: 763 ps) | release run |
+| slew, capacitance and fanout | Liberty and SDC limits | slew and capacitance met; 40 BIST input buffers at fanout 16 against 8 | release run, open |
+| flow timing against sign-off | a few tens of ps | within 0.5 ps in every mode and corner (`runs/timing_correlation.rst`); -0.488 ns in both on the release database | release run, `make timing_final` |
+| utilization, square core | 52% | 53.1% (die 8,584,900 um2, in the locked range; core 2,220 by 2,215 um) | release run |
+| power at peak workload (windowed, typical corner) | \- | 110.3 mW (estimate: typical-only bank models) | release run |
+| static IR drop at peak workload | 1.6% a rail (2% at 1.25 times peak) | 0.696% VDD, 0.587% VSS | release run (estimate) |
+| grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | 3 Metal1 cell pin segments at 107 to 109% of it, at the east end of row D; wires and vias 70% at most | `make em_check` in the release run (estimate), open |
+| antennas | none | none | release run |
+| routing: opens, router rules | none | 9 clock trunk nets open, 21 rule markers on them, from the ECO's detailed routes | release run, open |
+| LVS | clean | 25 of 26 items (the 9 trunk nets) | release run, open |
+| DRC, kit deck with fill | clean | 20 markers (M2.b 1, M2.d 6, M3.d 5, M4.d 7, M5.d 1), all on the same trunk nets; fill windows, TopVia2 and slits pass | release run, open |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the check counts the bond pads' TopMetal2 pins (tool row) | `make floorplan_check_final` in the release run |
+| core clock trunk width | twice minimum | all 30 trunk nets carry the rule, every piece 0.40 um (patches at pins aside) | `make clock_trunk_check` in the release run |
+| scan shift, four chains | balanced | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit | `runs/bist_scan.rst` (release run) |
+| memory BIST on the final netlist | pass, and a stuck bit found | all 11 pass in 48.8 us; the stuck bit read back as `0x80000064` (macro 7, address 100) | `runs/bist_scan.rst` (release run) |
+| hand-off views | built and read back | 8 of 9 (the SPEF and func SDC read-back fails on the 9 open trunk nets) | `make views` in the release run |
 
 What is closed:
 
 - The interface specification with the complete register map (`doc/interface.rst`), the integration notes
   with the 77-pad map (`doc/integration.rst`), the plan and floorplan, and the review table.
-- The flow from synthesis to the GDS with the ECO stage, and flow timing that equals the sign-off's.
-- The SPI read path, the reset recovery, the clock slew and the test-mode hold at their causes (review rows
-  C1 to C6 and R10); each shows in p5 and in the records of `runs/closure.rst`.
-- Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (108.6 mW on p5;
-  100.1 mW against 77.9 mW over the whole run on the base build), found from gate-level toggles by
-  `tests/power_window.py`.
+- The flow from synthesis to the sealed, filled GDS with the ECO stage, and flow timing that equals the
+  sign-off's.
+- The SPI read path, the reset recovery, the clock slew, the slow-corner and test-mode hold, the bank BIST
+  input slews, antennas and the supply connection of the ECO's cells, each at its cause (review rows C1 to C8
+  and R10, `runs/closure.rst`).
+- Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (110.3 mW on the
+  release database; 100.1 mW against 77.9 mW over the whole run on the base build), found from gate-level
+  toggles by `tests/power_window.py`.
 - `make views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each read back.
 
 What is open (`signoff/pending`):
 
-- Setup and hold on the judged pass p5, from the merged BIST collar registers (fixed in RTL, not yet judged)
-  and from routing drift after the ECO's hold repair (the ECO's hold margin is raised to 0.08 ns).
-- The ECO's incremental route left 24 nets open in p5 (fixed in the ECO script, not yet judged), which also
-  fails LVS and the parasitics check.
-- Slew on the banks' BIST inputs.
-- The kit's DRC deck: 21 markers on p5's rerouted clock trunk (the fill windows now pass).
-- The ECO of the pass after p5 (p6) stops in the detailed route after its antenna repair (DRT-0206).
-- Release 1.0 is not declared: no clean-checkout `make signoff` has passed.
+- Setup at the slow corner (-0.488 ns, 43 endpoints), on nets that the router took round a bank row and on
+  channel 0's bank reads, and hold at the fast corner (-0.066 ns, 81 endpoints in every mode), which the
+  ECO's routing took back from its hold margin.
+- Nine clock trunk nets that the ECO's detailed routes re-routed and left open, which fail routing, LVS,
+  parasitics and DRC. A probe that keeps the trunk fixed in the ECO left 2 of them (`runs/closure.rst`).
+- The fanout of 40 BIST input buffers (16 pins a buffer against 8).
+- EM at 1.25 times the windowed peak power: three Metal1 cell pin segments at 107 to 109% of 60% of the
+  LEF limit, next to the report queue's banks (`runs/ir_em.rst`). The same check read 96% on p5 at
+  108.6 mW.
+- The hand-off views: the SPEF and func SDC read-back fails on the 9 open trunk nets; the other eight views
+  are built and read back.
 - `routing:top_layer` is a `tool:` row: the check counts the chip's ports, which are the pad cells'
-  TopMetal2 bond-pad pins, as signal nets above Metal5. The routed floorplan check's layer test stands in.
+  TopMetal2 bond-pad pins, as signal nets above Metal5. It was tried again with signoff 1.6d, with the same
+  result. The routed floorplan check's layer test stands in.
 
 ## Build and test
 

@@ -26,7 +26,7 @@ First review
      - Sweep all 512 sets of every way after ``rst_n``, each ``core_reset`` release and BIST. Age is the track
        distance modulo 65,536, and entries ahead of the track are free.
      - bench ``workload`` from all-ones and random starts, ``wrap``; four-state run ``make fourstate``;
-       gate-level runs of ``signoff`` (open until the final netlist)
+       gate-level runs of ``signoff`` on the release run's final netlist (24 of 24)
    * - R2
      - high
      - A reset synchronizer on ``spi_sck`` holds the frame logic for the first two bits of the first frame, so
@@ -83,7 +83,7 @@ First review
      - Every test mux sits after any inversion. The falling-edge divider flop of ``clk_half_q`` stays out of
        the chains.
      - ``make scan_shift``: shift through all four chains on rising edges of ``clk``, which passes on the final
-       netlist of the third full pass (``runs/third_pass.rst``)
+       netlist of the release run (``runs/bist_scan.rst``)
    * - R10
      - medium
      - The SRAM inputs need up to 0.41 ns of hold at the fast corner, about 2,700 pins, which the strips had no
@@ -180,7 +180,8 @@ through against the third full pass's paths before the change.
      - Each strip registers its own read value, and the global and BIST values are registered too. The hold
        register takes the registered values one cycle later. The port still answers at SCK edge 16.
      - bench, every run with SPI reads (``make function``); a bench run with the new register file and the
-       old SPI wait fails on stale reads; setup in ``runs/closure.rst``
+       old SPI wait fails on stale reads; setup in ``runs/closure.rst``. Release run: channel 1's
+       ``read_sample`` is 0.18 ns short on a detoured net (open, in the slack row)
    * - C2
      - medium
      - One ``core_run`` register drives about 4,000 reset pins over the die through repair chains: recovery
@@ -188,31 +189,33 @@ through against the third full pass's paths before the change.
      - A ``core_run`` copy for each channel strip, and every net with more than 32 reset pins gets a built
        tree of at most 8 loads a buffer. Synthesis merges ``core_run`` with the first copy, so channel 0 and
        the report path share one register and one tree.
-     - bench ``resets``; recovery in ``runs/closure.rst``
+     - bench ``resets``; recovery in ``runs/closure.rst``, +1.395 ns in the release run
    * - C3
      - medium
      - A bank's read data (6.5 ns after its clock at the slow corner) went through three repeaters to
        registers placed far from the pin edge: -0.10 ns on channel 0.
      - The registers that take ``A_DOUT`` are placed in front of their pins before legalization.
-     - bank read paths in ``runs/closure.rst``
+     - bank read paths in ``runs/closure.rst``. Release run: channel 0 way 1's reads are 0.07 ns short
+       (open, in the slack row)
    * - C4
      - medium
      - In shift and capture each test clock mux takes ``clk`` near the root, so the registers behind it
        are clocked 1.2 to 1.6 ns ahead of the register tree.
      - Delay buffers in front of each mux's test input, up to the register tree's mean arrival, and hold
        repair in each test mode.
-     - hold in shift and capture in ``runs/closure.rst``
+     - hold in shift and capture in ``runs/closure.rst``. Release run: met at the slow corner, and at the fast
+       corner the same -0.066 ns as func (open, in the slack row)
    * - C5
      - low
      - A gated clock leaf with a few far sinks kept a 763 ps edge at the typical corner.
      - Every tree net whose register or bank clock pins exceed 0.25 ns at the slow corner gets a buffer
        for each group of nearby pins, at the clock tree and again in the ECO.
-     - clock slew in ``runs/closure.rst``
+     - clock slew in ``runs/closure.rst``, 104 ps at the typical corner in the release run
    * - C6
      - low
      - Hold cells placed next to the driver drove the whole wire to a far load, over 300 fF.
      - Each hold cell goes to the middle of its loads, and electrical repair follows hold repair.
-     - electrical check in ``runs/closure.rst``
+     - electrical check in ``runs/closure.rst``: no capacitance miss in the release run
    * - C7
      - medium
      - The BIST sequencer broadcasts address, data and controls to all eleven banks. The slew repair left

@@ -117,12 +117,12 @@ figure the run did not produce.
      - \-
      - \-
      - ``closure.rst``
-   * - closure p7: BIST input buffers at the bank edges, ECO antennas and remade nets (commit d3a50b6)
-     - routed, filled, sealed GDS; ``make signoff`` from an empty ``build/``
+   * - closure p7, release 1.0: BIST input buffers at the bank edges, ECO antennas and remade nets (commit d3a50b6)
+     - routed, filled, sealed GDS; ``make signoff``, SIGNOFF OPEN with 22 groups passed
      - -0.488
      - -2.68
      - -0.066
      - 0
-     - 21 router markers and 9 open nets, all on clock trunk nets that the ECO re-routed
+     - kit deck 20 markers, router 21 markers and 9 open nets, all on clock trunk nets that the ECO re-routed
      - 1.100
      - ``closure.rst``

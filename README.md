@@ -5,7 +5,7 @@ detector channels at 50 MS/s from one ADC, filters each along the track, subtrac
 classifies every sample. Samples too weak to call on one pass are kept as candidates in a three-way table per
 channel, indexed by polar position, and summed over later passes; confirmed and strong defects leave as 64-bit
 records on a 16-bit report port. The host configures the chip and reads its counters and memory BIST results
-over SPI. The chip is one flat level, `ddp_chip`, in IHP SG13G2 at 115 MHz: a 77-pad ring around about 62,000
+over SPI. The chip is one flat level, `ddp_chip`, in IHP SG13G2 at 115 MHz: a 77-pad ring around about 65,000
 routed cells and 11 SRAM macros.
 
 ![Routed ddp_chip](runs/6_final.png)
@@ -18,10 +18,12 @@ the blocked east part of row B, and the process-monitor keep-out in the south-ea
 
 **Release 1.0 is commit d3a50b6, and it is not signed off.** Its `make signoff`, started with `build/`
 empty on a clean clone, ended in SIGNOFF OPEN: 22 groups pass, and every miss stands in `signoff/pending`.
-Only SIGNOFF PASS signs the design off. The clone started at commit e3534c6; its ECO stage stopped twice
-(`runs/closure.rst`), and the run went on at commits 3637287 and d3a50b6, which change only
-`flow/eco.tcl`, so that the stamps reran the ECO and every later stage and nothing before it. Later
-commits change only documents and records.
+Of the project's own checks, scan shift, four-state, netlist BIST with and without a fault, the routed
+floorplan check, the clock trunk check and every bad input pass; `em_check` and the views' SPEF read-back
+fail. Only SIGNOFF PASS signs the design off. The clone started at commit e3534c6. Its ECO stage stopped
+twice (`runs/closure.rst`), and the run went on at commits 3637287 and d3a50b6, whose only change to
+the flow's inputs is in `flow/eco.tcl`, so that the stamps reran the ECO and every later stage and
+nothing before it. Later commits change only documents and records.
 
 **Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
 in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of

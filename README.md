@@ -23,7 +23,7 @@ floorplan check, the clock trunk check and every bad input pass; `em_check` and 
 fail. Only SIGNOFF PASS signs the design off. The clone started at commit e3534c6. Its ECO stage stopped
 twice (`runs/closure.rst`), and the run went on at commits 3637287 and d3a50b6, whose only change to
 the flow's inputs is in `flow/eco.tcl`, so that the stamps reran the ECO and every later stage and
-nothing before it. Later commits change only documents and records.
+nothing before it. Later commits change only documents, records and `signoff/pending`.
 
 **Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
 in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of

@@ -189,7 +189,8 @@ foreach net [$block getNets] {
 # The BIST sequencer broadcasts its address, data and controls to all eleven banks, and
 # the slew repair left a buffer up to 820 um from a bank's A_BIST pins, past their 0.476 ns
 # limit at the typical corner. Each bank gets its own buffers just outside its pin edge,
-# at most 16 pins a buffer, and the repair below drives the long nets to them.
+# at most 8 pins a buffer (the cells' fanout limit), and the repair below drives the long nets
+# to them.
 set bist_buffer_count 0
 foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} {
@@ -216,7 +217,7 @@ foreach bank [$block getInsts] {
     dict lappend bank_nets [$net getName] [list "[$bank getName]/$pin" $x $y]
   }
   dict for {name pins} $bank_nets {
-    foreach group [halve_groups $pins 16] {
+    foreach group [halve_groups $pins 8] {
       set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
       set y [lindex $group 0 2]
       if {$y - [$box yMin] < [$box yMax] - $y} {

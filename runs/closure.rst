@@ -332,3 +332,8 @@ trunk nets are whole. The two that remain lost their wires altogether, both at
 wires were routed at the LEF's spacing next to the trunk's wider rule. The probe is not in the scripts,
 because as it stands it stops the flow. It points at the fix for the next pass: keep the trunk fixed in
 the ECO, and find why the router drops those two wires.
+
+After the release run, the placement script groups 8 bank pins a BIST input buffer, the cells' fanout
+limit. Run through placement only (``make place`` on the release commit's synthesis): 223 buffers, none
+with more than 8 loads, and the placement reports read +0.016 ns in bist. It has not been routed or signed
+off.

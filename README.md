@@ -23,7 +23,9 @@ floorplan check, the clock trunk check and every bad input pass; `em_check` and 
 fail. Only SIGNOFF PASS signs the design off. The clone started at commit e3534c6. Its ECO stage stopped
 twice (`runs/closure.rst`), and the run went on at commits 3637287 and d3a50b6, whose only change to
 the flow's inputs is in `flow/eco.tcl`, so that the stamps reran the ECO and every later stage and
-nothing before it. Later commits change only documents, records and `signoff/pending`.
+nothing before it. Later commits change documents, records and `signoff/pending`, and one flow script:
+the placement now groups 8 bank pins a BIST input buffer, which is not part of release 1.0 and has been
+run through placement only.
 
 **Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
 in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of
@@ -88,7 +90,8 @@ What is open (`signoff/pending`):
   ECO's routing took back from its hold margin.
 - Nine clock trunk nets that the ECO's detailed routes re-routed and left open, which fail routing, LVS,
   parasitics and DRC. A probe that keeps the trunk fixed in the ECO left 2 of them (`runs/closure.rst`).
-- The fanout of 40 BIST input buffers (16 pins a buffer against 8).
+- The fanout of 40 BIST input buffers (16 pins a buffer against 8). The placement script groups 8 pins a
+  buffer since the release, run through placement only.
 - EM at 1.25 times the windowed peak power: three Metal1 cell pin segments at 107 to 109% of 60% of the
   LEF limit, next to the report queue's banks (`runs/ir_em.rst`). The same check read 96% on p5 at
   108.6 mW.

@@ -2,7 +2,7 @@ Closure passes
 ==============
 
 We took the misses of the third full pass (``runs/third_pass.rst``) class by class to their causes, and
-made four passes on this machine with ``make BUILD=build/NAME backend``, each from synthesis unless said
+made several passes on this machine with ``make BUILD=build/NAME backend`` or ``make signoff``, each from synthesis unless said
 otherwise. Setup and hold below are read with the sign-off's extraction (one SPEF per corner, see
 ``runs/timing_correlation.rst``), at the slow corner in func for setup and in shift for the test-mode hold.
 

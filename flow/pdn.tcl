@@ -26,13 +26,14 @@ set ring_width $::env(PDN_RING_WIDTH)
 set tm1_width $::env(PDN_TM1_WIDTH)
 set tm2_width $::env(PDN_TM2_WIDTH)
 set strap_pitch $::env(PDN_STRAP_PITCH)
+set tm1_pitch $::env(PDN_TM1_PITCH)
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
   -widths $ring_width -spacings 5 -pad_offsets 10
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2.0 - $tm1_width}] -offset 20 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
+  -spacing [expr {$tm1_pitch / 2.0 - $tm1_width}] -offset 20 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2.0 - $tm2_width}] -offset 20 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

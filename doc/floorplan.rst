@@ -142,22 +142,28 @@ is sized at 1.25 times that, about 145 mA, against 60% of the technology LEF's D
   puts where the core straps end on the ring, since two arrays over one spot give merged
   cuts (TV2.a, TV2.b). The script stops if a strap has fewer than 5 TopVia2 cuts to its
   ring or to its climb, which carry 24 mA at 60% of the cut's limit.
-* Straps: TopMetal1 vertical, 2.2 um wide, and TopMetal2 horizontal, 6.0 um wide, each net
-  every 75.6 um (20 rows), with VDD and VSS 37.8 um apart. Current does not set their
-  width: a strap carries a few mA. The TopMetal1 width is kept small because each
-  crossing with a Metal1 rail takes a via stack that blocks Metal2 to Metal5 over the
-  strap's width, 5.8% of the vertical tracks. TopMetal2 carries no stack and is wider to
+* Straps: TopMetal1 vertical, 2.2 um wide, each net every 50.4 um, VDD and VSS 25.2 um
+  apart; TopMetal2 horizontal, 6.0 um wide, each net every 75.6 um (20 rows), VDD and VSS
+  37.8 um apart. Current does not set their width: a strap carries a few mA. The TopMetal1
+  width is kept small because each crossing with a Metal1 rail takes a via stack that
+  blocks Metal2 to Metal5 over the strap's width, 8.7% of the vertical tracks at this
+  pitch (5.8% at the 75.6 um of release 1.0). TopMetal2 carries no stack and is wider to
   spread current sideways.
 * Rails: Metal1 follow-pins, 0.44 um, joined to every TopMetal1 strap they cross. A rail
-  segment feeds under 0.01 mA.
+  segment carries the current of the cells between two stacks of its net. At the 75.6 um
+  TopMetal1 pitch of release 1.0, the EM check of the release run found 0.19 mA in a rail
+  next to a stack at 1.25 times the windowed peak power (70% of the limit), and 107 to
+  109% in three cell pin shapes beside such stacks; the pitch of 50.4 um cuts the rail
+  current by about a third (runs/ir_em.rst).
 * Banks: three VDD and two VSS straps on Metal5 over every bank, 2.0 um wide, at 19.0,
   57.3, 95.7, 134.0 and 172.3 um from its lower edge. The pattern is symmetric about the
   middle, so in R0 and in MX one VDD strap crosses the 38.8 um periphery band, where
   ``VDD!`` comes up, and two cross ``VDDARRAY!`` over the array. Each strap crossing a
   Metal4 stripe takes 4 x 6 Via4 cuts: 4,896 on VDD and 3,264 on VSS for a 512x64 bank,
   and 1,632 from the periphery strap alone, against the 38 that 9 mA needs at 0.24 mA a
-  cut. Ten TopMetal1 straps cross a 512x64 bank on each net, so a crossing carries at
-  most 0.9 mA, in two TopVia1 cuts at 0.45 mA each against 0.84 mA allowed. A Metal5
+  cut. Fifteen TopMetal1 straps cross a 512x64 bank on each net, so a crossing carries at
+  most 0.6 mA (0.9 mA with the ten straps of release 1.0), in two TopVia1 cuts at 0.3 mA
+  each against 0.84 mA allowed. A Metal5
   segment carries at most 0.43 mA, 0.22 mA/um against 1.2 mA/um.
 
 The grid script stops when a bank's rail has fewer than 38 Via4 cuts or any Metal4 power

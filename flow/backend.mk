@@ -98,7 +98,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 # ECO ON THE ROUTED DATABASE
 # Extraction of the routed design as the sign-off does it, buffers on slow clock nets, hold
 # repair in each test mode without routing, then repair in func at every corner and an
-# incremental route of every net that the sessions touched, and antennas last. Each session's figures are in
+# incremental route of every net that the sessions touched, and antennas; then one more repair
+# on the stage's own extraction and its figures. Each session's figures are in
 # reports/5_3_eco.txt.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	rm -f $(REPORTS)/5_3_eco.txt $(BUILD)/5_3_eco.changed
@@ -115,6 +116,10 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=antennas \
 	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_antennas.log flow/eco.tcl
+	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=refine \
+	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_refine.log flow/eco.tcl
+	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=antennas \
+	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_figures.log flow/eco.tcl
 	cat $(REPORTS)/5_3_eco.txt
 
 # FILL, VIEWS AND PARASITICS

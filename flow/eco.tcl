@@ -160,7 +160,7 @@ proc add_antenna_diodes {nets per_net} {
     }
     foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$per_net - 1}]] {
       lassign $load distance x y
-      set inst [odb::dbInst_create $block $master "eco_antenna_[incr ::antenna_serial]"]
+      set inst [odb::dbInst_create $block $master "${::antenna_prefix}[incr ::antenna_serial]"]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
@@ -168,6 +168,280 @@ proc add_antenna_diodes {nets per_net} {
     }
   }
   return $added
+}
+
+# HELD TRUNK
+# The ECO's detailed routes re-routed clock trunk nets, which carry the clock_trunk rule,
+# and left 9 of them open without a router violation (runs/closure.rst), while the main
+# route had left them clean. Wire type FIXED did not hold them. Around each detailed route
+# of this stage, every trunk net that keeps its wire becomes a special net whose shapes are
+# special wires, which the router takes as fixed obstacles and does not route; its own
+# wire is copied into a wire of no net and copied back after the route. A trunk net whose
+# pins changed has lost its wire before and is routed as any other net.
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via [$point getX] [$point getY]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+proc hold_trunk_wires {} {
+  set block [ord::get_db_block]
+  set ::held_trunk {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+      continue
+    }
+    set saved [odb::dbWire_create $block]
+    $saved append $wire
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [wire_shapes $wire]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+      } else {
+        odb::dbSBox_create $swire {*}$shape NONE
+      }
+    }
+    # The router reads a special net's guides too, and stops on them (DRT-0218), so they
+    # are taken off for the route and given back after it: a trunk net that a later round
+    # frees is routed from them.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    lappend ::held_trunk [list [$net getName] $saved $shapes $guides]
+    odb::dbWire_destroy $wire
+    $net clearGuides
+    $net setSpecial
+  }
+  return [llength $::held_trunk]
+}
+
+proc release_trunk_wires {} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach held $::held_trunk {
+    lassign $held name saved shapes guides
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      lappend changed $name
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $saved
+    odb::dbWire_destroy $saved
+    if {[wire_shapes $wire] ne $shapes} {
+      error "trunk net $name: the wire written back differs from the held one"
+    }
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via_layer x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  set ::held_trunk {}
+  return $changed
+}
+
+# A trunk wire that passes over or next to a cell that this stage adds, resizes or moves
+# can block that cell's pin access, and the router cannot move a held wire: such a trunk
+# net loses its wire and is routed again from its global route, with one pin connected
+# again so that the incremental global router takes it as changed.
+proc free_trunk_near {insts margin} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $margin]
+  set bin [ord::microns_to_dbu 20]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set freed {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+      continue
+    }
+    set near 0
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        set sx0 $x; set sy0 $y; set sx1 $x; set sy1 $y
+      } else {
+        lassign $shape layer sx0 sy0 sx1 sy1
+      }
+      for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin && !$near} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin && !$near} {incr by} {
+          if {![dict exists $boxes "$bx,$by"]} {
+            continue
+          }
+          foreach box [dict get $boxes "$bx,$by"] {
+            lassign $box x0 y0 x1 y1
+            if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      set iterm [lindex [$net getITerms] 0]
+      set inst [$iterm getInst]
+      set dont_touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $dont_touch
+      lappend freed [$net getName]
+    }
+  }
+  return $freed
+}
+
+# The detailed route of this stage, with the trunk held.
+proc route_holding_trunk {label report} {
+  record "$label: [hold_trunk_wires] trunk nets held"
+  detailed_route \
+    -output_drc $report \
+    -droute_end_iter $::iterations \
+    -verbose 1
+  record "$label: trunk nets written back, [llength [release_trunk_wires]] of them routed by the router"
+}
+
+# Up to two rounds of diodes on the signal nets over the antenna ratio, each with an
+# incremental route.
+proc antenna_rounds {label name_prefix} {
+  set block [ord::get_db_block]
+  set ::antenna_serial 0
+  set ::antenna_prefix $name_prefix
+  check_antennas
+  for {set round 1} {$round <= 2} {incr round} {
+    set clock_nets {}
+    set nets {}
+    foreach net [antenna_nets] {
+      if {[$net getSigType] eq "CLOCK" || [string match clk* [$net getName]]} {
+        lappend clock_nets [$net getName]
+      } else {
+        lappend nets $net
+      }
+    }
+    record "${label}antenna round $round: [llength $nets] signal nets over the ratio,\
+      [llength $clock_nets] clock nets left as routed [lrange $clock_nets 0 9]"
+    if {[llength $nets] == 0} {
+      break
+    }
+    set trunk_copies [save_trunk_wires]
+    global_route -start_incremental
+    set snapshot [placement_snapshot]
+    set added [add_antenna_diodes $nets 4]
+    lock_unchanged $snapshot
+    detailed_placement
+    unlock
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set moved {}
+    foreach inst [$block getInsts] {
+      if {[changed $snapshot $inst]} {
+        lappend moved $inst
+      }
+    }
+    set freed [free_trunk_near $moved 1.0]
+    global_route -end_incremental
+    set restored [restore_lost_trunk_wires $trunk_copies $freed]
+    record "${label}antenna round $round: $added diodes on [llength $nets] nets,\
+      [llength $freed] trunk nets next to them routed again: $freed;\
+      [llength $restored] trunk wires that the global route removed written back: $restored"
+    route_holding_trunk "${label}antenna round $round" $::prefix.${name_prefix}$round.drc.rpt
+    check_antennas
+  }
+}
+
+# The incremental global router can remove the wire of a trunk net next to a changed cell
+# without giving it guides, and the detailed router then leaves the net open: a probe on
+# the release's routed database lost clknet_1_1_3_core_clk_regs so (runs/closure.rst).
+# Trunk wires are copied before each incremental global route, and a trunk net that lost
+# its wire there, with the same pins and not freed on purpose, gets its copy back.
+proc trunk_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc save_trunk_wires {} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set saved [$net getName] [list $copy [trunk_pins $net]]
+  }
+  return $saved
+}
+
+proc restore_lost_trunk_wires {saved freed} {
+  set block [ord::get_db_block]
+  set restored {}
+  dict for {name entry} $saved {
+    lassign $entry copy pins
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && $name ni $freed && [trunk_pins $net] eq $pins} {
+      set wire [odb::dbWire_create $net]
+      $wire append $copy
+      lappend restored $name
+    }
+    odb::dbWire_destroy $copy
+  }
+  return $restored
 }
 
 # REPAIR IN FUNC
@@ -188,6 +462,7 @@ if {$step eq "repair"} {
     close $handle
   }
   set cells_before [llength [$block getInsts]]
+  set trunk_copies [save_trunk_wires]
 
   # A net that an earlier session created has neither wires nor guides, and the incremental
   # router, started on this database, does not know it: connected again it stayed unrouted
@@ -261,52 +536,88 @@ if {$step eq "repair"} {
       }
     }
   }
+  set moved {}
+  set earlier_cells [dict create]
+  foreach name $earlier {
+    dict set earlier_cells $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {[changed $snapshot $inst] || [dict exists $earlier_cells [$inst getName]]} {
+      lappend moved $inst
+    }
+  }
+  set freed [free_trunk_near $moved 1.0]
+  record "func repair: [llength $freed] trunk nets next to [llength $moved] new or changed cells routed again: $freed"
   global_route -end_incremental
+  set restored [restore_lost_trunk_wires $trunk_copies $freed]
+  record "func repair: [llength $restored] trunk wires that the global route removed written back: $restored"
   record "func repair: [expr {$cells_setup - $cells_before}] electrical and setup cells,\
     [expr {$cells_hold - $cells_setup}] hold cells, [llength $earlier] cells of the test mode sessions,\
     $rerouted nets routed again"
 
-  detailed_route \
-    -output_drc $prefix.drc.rpt \
-    -droute_end_iter $iterations \
-    -verbose 1
+  route_holding_trunk "func repair" $prefix.drc.rpt
+  antenna_rounds "" eco_antenna_
+  global_connect
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
 
-  set ::antenna_serial 0
-  check_antennas
-  for {set round 1} {$round <= 2} {incr round} {
-    set clock_nets {}
-    set nets {}
-    foreach net [antenna_nets] {
-      if {[$net getSigType] eq "CLOCK" || [string match clk* [$net getName]]} {
-        lappend clock_nets [$net getName]
-      } else {
-        lappend nets $net
-      }
-    }
-    record "antenna round $round: [llength $nets] signal nets over the ratio,\
-      [llength $clock_nets] clock nets left as routed [lrange $clock_nets 0 9]"
-    if {[llength $nets] == 0} {
-      break
-    }
-    global_route -start_incremental
-    set snapshot [placement_snapshot]
-    set added [add_antenna_diodes $nets 4]
-    lock_unchanged $snapshot
-    detailed_placement
-    unlock
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    record "antenna round $round: $added diodes on [llength $nets] nets"
-    detailed_route \
-      -output_drc $prefix.drc.rpt \
-      -droute_end_iter $iterations \
-      -verbose 1
-    check_antennas
+# REPAIR ON THE ECO'S OWN EXTRACTION
+# The repair session times its new nets on placement estimates, and their routing took
+# setup back: with the trunk held, a probe on the release's routed database ended at
+# -0.47 ns on 7 endpoints after a repair to +0.03 (runs/closure.rst). One more session
+# repairs setup, hold and slew on the routed stage's own extraction (the figures session's
+# SPEF) and routes the nets that it touches as the repair session does.
+proc load_eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(BUILD)/5_3_eco_$corner.spef
   }
+}
+
+if {$step eq "refine"} {
+  set snapshot [placement_snapshot]
+  set cells_before [llength [$block getInsts]]
+  set trunk_copies [save_trunk_wires]
+  global_route -start_incremental
+  set tree_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clk* [$inst getName]]} {
+      lappend tree_cells [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $tree_cells]
+  # Loaded after the incremental global route starts, as in the repair session: loaded
+  # before it, the repair built trees from the global routes and stopped (RSZ-0074).
+  load_eco_parasitics
+  exclude_forwarded_clock_paths
+  record [timing_line "func refine before"]
+  # Rebuffering builds trees from the global routes, which the incremental router does not
+  # hold for every net (RSZ-0074 on a fanout buffer's net), so the moves here keep the nets.
+  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence unbuffer,sizeup,swap -verbose
+  set cells_setup [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 0.05 -verbose
+  set cells_hold [llength [$block getInsts]]
+  repair_electrical
+  lock_unchanged $snapshot
+  detailed_placement
+  unlock
+  save_changed $snapshot
+  set rerouted [destroy_changed_wires $snapshot]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[changed $snapshot $inst]} {
+      lappend moved $inst
+    }
+  }
+  set freed [free_trunk_near $moved 1.0]
+  global_route -end_incremental
+  set restored [restore_lost_trunk_wires $trunk_copies $freed]
+  record "func refine: [llength $restored] trunk wires that the global route removed written back: $restored"
+  record "func refine: [expr {$cells_setup - $cells_before}] setup cells, [expr {$cells_hold - $cells_setup}] hold cells,\
+    [llength $moved] new or changed cells, $rerouted nets routed again, [llength $freed] trunk nets next to them: $freed"
+  route_holding_trunk "func refine" $prefix.refine.drc.rpt
+  antenna_rounds "refine " eco_refine_antenna_
   global_connect
   write_db $::env(BUILD)/5_3_eco.odb
   exit

@@ -61,115 +61,6 @@ proc save_changed {snapshot} {
   close $file
 }
 
-# CLOCK SLEW
-# Buffers on slow clock nets move the arrival at their registers, so they go in first, in a
-# session of their own, and every hold repair after them sees the new tree.
-if {$step eq "clock"} {
-  load_parasitics
-  set snapshot [placement_snapshot]
-  set ::clock_delay_count [llength [$block getInsts]]
-  set slow_clocks [slow_clock_groups 0.25 {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}]
-  estimate_parasitics -placement
-  foreach line [buffer_clock_groups $slow_clocks sg13g2_buf_8] {
-    record "slow clock net $line"
-  }
-  lock_unchanged $snapshot
-  detailed_placement
-  unlock
-  save_changed $snapshot
-  # New buffers get their supply pins here, or the grid check finds them unconnected.
-  global_connect
-  write_db $::env(BUILD)/5_3_eco.odb
-  exit
-}
-
-# HOLD IN A TEST MODE
-# One session for each test mode, which adds and places hold cells without routing them.
-# The margin covers what the later routing of the changed nets takes back (up to 0.11 ns
-# at the fast corner with a margin of 0.03).
-set hold_margin 0.08
-if {$step eq "hold"} {
-  load_parasitics
-  record [timing_line "$mode before"]
-  set snapshot [placement_snapshot]
-  set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  set added [expr {[llength [$block getInsts]] - $cells_before}]
-  move_hold_cells_to_sinks $snapshot
-  lock_unchanged $snapshot
-  detailed_placement
-  unlock
-
-  # Moving the cells to their sinks and legalizing them shortens some of their delays, which
-  # left a few endpoints 10 ps short. A second repair mends those where the cells now stand.
-  load_parasitics
-  if {[sta::worst_slack_cmd min] < 0} {
-    set settled [placement_snapshot]
-    set cells_second [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $hold_margin -verbose
-    incr added [expr {[llength [$block getInsts]] - $cells_second}]
-    lock_unchanged $settled
-    detailed_placement
-    unlock
-  }
-  save_changed $snapshot
-  load_parasitics
-  record "[timing_line "$mode after"], $added hold cells"
-  global_connect
-  write_db $::env(BUILD)/5_3_eco.odb
-  exit
-}
-
-# ANTENNAS
-# The nets that the ECO routes again can break the antenna ratios. The repair session
-# mends them after its own detailed route, while the incremental router holds the new
-# guides: a later session reads the main route's guides for those nets from the database,
-# and its detailed route stopped with DRT-0206 (checkConnectivity). Each net over the ratio
-# gets an sg13g2_antennanp beside each of its four loads farthest from the driver and is
-# routed again. Clock nets get no diode, and are listed in the figures.
-proc antenna_nets {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[ant::check_net_violation [$net getName]]} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
-proc add_antenna_diodes {nets per_net} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set added 0
-  foreach net $nets {
-    set driver [net_driver $net]
-    if {$driver ne "NULL"} {
-      lassign [$driver getLocation] dx dy
-    } else {
-      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
-      }
-    }
-    foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$per_net - 1}]] {
-      lassign $load distance x y
-      set inst [odb::dbInst_create $block $master "${::antenna_prefix}[incr ::antenna_serial]"]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      incr added
-    }
-  }
-  return $added
-}
-
 # HELD TRUNK
 # The ECO's detailed routes re-routed clock trunk nets, which carry the clock_trunk rule,
 # and left 9 of them open without a router violation (runs/closure.rst), while the main
@@ -271,8 +162,155 @@ proc release_trunk_wires {} {
   return $changed
 }
 
-# A trunk wire that passes over or next to a cell that this stage adds, resizes or moves
-# can block that cell's pin access, and the router cannot move a held wire: such a trunk
+# Cells that a session adds, resizes or moves are legalized away from the trunk's Metal2
+# wires and its Via1 and Via2 cuts: a held trunk wire over a changed cell's pin left pin
+# access that the router could not mend (a probe on the release's routed database: a short
+# and a spacing marker on Metal2 next to clknet_1_1_1_core_clk_regs and
+# clknet_2_3_2_core_clk_regs). Placement blockages over those shapes, widened by the
+# margin, stand during the legalization; unchanged cells stay locked.
+proc legalize_changed {snapshot margin} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $margin]
+  set blockages {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
+          continue
+        }
+        set box [list $x $y $x $y]
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+        if {[$layer getName] ne "Metal2"} {
+          continue
+        }
+        set box [list $x0 $y0 $x1 $y1]
+      }
+      lassign $box x0 y0 x1 y1
+      lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  lock_unchanged $snapshot
+  detailed_placement
+  unlock
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  return [llength $blockages]
+}
+
+# CLOCK SLEW
+# Buffers on slow clock nets move the arrival at their registers, so they go in first, in a
+# session of their own, and every hold repair after them sees the new tree.
+if {$step eq "clock"} {
+  load_parasitics
+  set snapshot [placement_snapshot]
+  set ::clock_delay_count [llength [$block getInsts]]
+  set slow_clocks [slow_clock_groups 0.25 {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}]
+  estimate_parasitics -placement
+  foreach line [buffer_clock_groups $slow_clocks sg13g2_buf_8] {
+    record "slow clock net $line"
+  }
+  legalize_changed $snapshot 0.6
+  save_changed $snapshot
+  # New buffers get their supply pins here, or the grid check finds them unconnected.
+  global_connect
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
+# HOLD IN A TEST MODE
+# One session for each test mode, which adds and places hold cells without routing them.
+# The margin covers what the later routing of the changed nets takes back (up to 0.11 ns
+# at the fast corner with a margin of 0.03).
+set hold_margin 0.08
+if {$step eq "hold"} {
+  load_parasitics
+  record [timing_line "$mode before"]
+  set snapshot [placement_snapshot]
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  move_hold_cells_to_sinks $snapshot
+  legalize_changed $snapshot 0.6
+
+  # Moving the cells to their sinks and legalizing them shortens some of their delays, which
+  # left a few endpoints 10 ps short. A second repair mends those where the cells now stand.
+  load_parasitics
+  if {[sta::worst_slack_cmd min] < 0} {
+    set settled [placement_snapshot]
+    set cells_second [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    incr added [expr {[llength [$block getInsts]] - $cells_second}]
+    legalize_changed $settled 0.6
+  }
+  save_changed $snapshot
+  load_parasitics
+  record "[timing_line "$mode after"], $added hold cells"
+  global_connect
+  write_db $::env(BUILD)/5_3_eco.odb
+  exit
+}
+
+# ANTENNAS
+# The nets that the ECO routes again can break the antenna ratios. The repair session
+# mends them after its own detailed route, while the incremental router holds the new
+# guides: a later session reads the main route's guides for those nets from the database,
+# and its detailed route stopped with DRT-0206 (checkConnectivity). Each net over the ratio
+# gets an sg13g2_antennanp beside each of its four loads farthest from the driver and is
+# routed again. Clock nets get no diode, and are listed in the figures.
+proc antenna_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[ant::check_net_violation [$net getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc add_antenna_diodes {nets per_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lassign [$driver getLocation] dx dy
+    } else {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+      }
+    }
+    foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$per_net - 1}]] {
+      lassign $load distance x y
+      set inst [odb::dbInst_create $block $master "${::antenna_prefix}[incr ::antenna_serial]"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr added
+    }
+  }
+  return $added
+}
+
+# A trunk wire on Metal2, or a trunk cut to Metal2, over or next to a cell that this stage
+# adds, resizes or moves can block that cell's pin access, and the router cannot move a
+# held wire: such a trunk
 # net loses its wire and is routed again from its global route, with one pin connected
 # again so that the incremental global router takes it as changed.
 proc free_trunk_near {insts margin} {
@@ -302,9 +340,15 @@ proc free_trunk_near {insts margin} {
     foreach shape [wire_shapes $wire] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
+        if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
+          continue
+        }
         set sx0 $x; set sy0 $y; set sx1 $x; set sy1 $y
       } else {
         lassign $shape layer sx0 sy0 sx1 sy1
+        if {[$layer getName] ne "Metal2"} {
+          continue
+        }
       }
       for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin && !$near} {incr bx} {
         for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin && !$near} {incr by} {
@@ -326,6 +370,9 @@ proc free_trunk_near {insts margin} {
     }
     if {$near} {
       odb::dbWire_destroy $wire
+      # Guides that an earlier hold gave back mixed with the new global route and stopped
+      # the router (DRT-0218 on core_clk), so the global router alone gives the new ones.
+      $net clearGuides
       set iterm [lindex [$net getITerms] 0]
       set inst [$iterm getInst]
       set dont_touch [$inst isDoNotTouch]
@@ -375,9 +422,7 @@ proc antenna_rounds {label name_prefix} {
     global_route -start_incremental
     set snapshot [placement_snapshot]
     set added [add_antenna_diodes $nets 4]
-    lock_unchanged $snapshot
-    detailed_placement
-    unlock
+    legalize_changed $snapshot 0.6
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -517,9 +562,7 @@ if {$step eq "repair"} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   set cells_hold [llength [$block getInsts]]
   repair_electrical
-  lock_unchanged $snapshot
-  detailed_placement
-  unlock
+  legalize_changed $snapshot 0.6
 
   # Nets on the cells of every session lose their wires and are routed again.
   set rerouted [destroy_changed_wires $snapshot]
@@ -566,7 +609,7 @@ if {$step eq "repair"} {
 # The repair session times its new nets on placement estimates, and their routing took
 # setup back: with the trunk held, a probe on the release's routed database ended at
 # -0.47 ns on 7 endpoints after a repair to +0.03 (runs/closure.rst). One more session
-# repairs setup, hold and slew on the routed stage's own extraction (the figures session's
+# repairs setup and hold on the routed stage's own extraction (the figures session's
 # SPEF) and routes the nets that it touches as the repair session does.
 proc load_eco_parasitics {} {
   estimate_parasitics -placement
@@ -598,10 +641,9 @@ if {$step eq "refine"} {
   set cells_setup [llength [$block getInsts]]
   repair_timing -hold -hold_margin 0.05 -verbose
   set cells_hold [llength [$block getInsts]]
-  repair_electrical
-  lock_unchanged $snapshot
-  detailed_placement
-  unlock
+  # No slew and capacitance repair here: it stopped on the same missing global routes
+  # (RSZ-0074), and the repair session has done it; sign-off's electrical check judges it.
+  legalize_changed $snapshot 0.6
   save_changed $snapshot
   set rerouted [destroy_changed_wires $snapshot]
   set moved {}

@@ -337,3 +337,111 @@ After the release run, the placement script groups 8 bank pins a BIST input buff
 limit. Run through placement only (``make place`` on the release commit's synthesis): 223 buffers, none
 with more than 8 loads, and the placement reports read +0.016 ns in bist. It has not been routed or signed
 off.
+
+The EM check of the release run, read
+-------------------------------------
+
+``make em_check`` in the release run failed on three Metal1 items, all classed as cell pin segments:
+
+.. code-block:: text
+
+   Metal1     pin         74951     3    0.6553   0.600  mA/um
+       0.6553 mA/um (109% of limit), 0.1704 mA over 0.260 um, VSS (2030.11, 1614.56) to (2030.19, 1614.06)
+       0.6553 mA/um (109% of limit), 0.1704 mA over 0.260 um, VSS (2029.93, 1613.77) to (2030.11, 1614.56)
+       0.6423 mA/um (107% of limit), 0.1670 mA over 0.260 um, VDD (2060.66, 1609.61) to (2060.78, 1610.67)
+   Metal1     wire       674533     0    0.4222   0.600  mA/um
+       0.4222 mA/um (70% of limit), 0.1858 mA over 0.440 um, VDD (1990.49, 1610.28) to (1990.75, 1610.28)
+
+The pins are the VSS pin of ``reset_tree_119119`` (``sg13g2_buf_8``) and the VDD pin of ``_50170_``
+(``sg13g2_and2_2``). The sign-off power run gives both cells no internal or switching power
+(``power/instances.tsv``), so the current is not theirs: it is the current of the Metal1 rail, which the
+grid solver also sends through the pin shapes that touch the rail. Both lie 8 to 15 um from a via stack of
+their net (TopMetal1 straps at x = 2,000 and 2,076 um for VDD), where a rail carries the current of every
+cell on its segment, and the rail itself reads 70% a few um away. The rail current between two stacks of
+one net scales with the TopMetal1 pitch, so the power grid now puts a TopMetal1 strap every 50.4 um a net
+(``PDN_TM1_PITCH``, commit ae4713f) in place of 75.6 um; TopMetal2 stays at 75.6 um. The stacks then take
+8.7% of the vertical tracks in place of 5.8%. The first global route with it (``make route`` on a clean
+clone at commit ae4713f) had no overflow, Metal2 at 34.2% of its 411,639 resources against 34.0% of
+428,639 before, and the detailed route ended with no violation.
+
+Held trunk in the ECO (probes 1 to 4)
+-------------------------------------
+
+Each probe ran the ECO's sessions by hand, outside ``make``, on the release's routed database
+(``5_2_route.odb`` of the scripts of commit e3534c6) with a copy of ``flow/eco.tcl``, 7 threads.
+
+Probe 1: the trunk nets become special nets around each detailed route: each trunk wire is copied into a
+wire of no net, its shapes are written as special wires, the net is marked special, and after the route
+the copy is written back and compared shape by shape. The first try stopped at once:
+
+.. code-block:: text
+
+   [WARNING DRT-0215] Pin u_pad_clk/p2c not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net core_clk
+
+The router reads a special net's guides, so they are taken off for the route. The second try routed with
+the 30 trunk nets held, and the router left three markers that it could not mend, still three at its 28th
+iteration:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:_03618_ net:clknet_2_3_2_core_clk_regs
+     bbox = (1891.4000, 2096.0750) - (1891.5800, 2096.3650) on Layer Metal2
+   violation type: Short
+     srcs: net:u_core.u_rptq.u_collar_hi.dout_q\[4\] net:clknet_1_1_1_core_clk_regs
+     bbox = (1888.7000, 1574.0600) - (1888.9000, 1574.7250) on Layer Metal2
+
+Cells that the ECO adds or resizes have pins under a held trunk wire, and the router can move neither. The
+figures session then stopped on two open trunk nets, ``clknet_1_1_3_core_clk_regs`` and
+``clknet_2_3_0_core_clk_regs``, the same two as in the fixed-trunk probe.
+
+Probe 2 traced the trunk nets at each step. After the antenna round's ``global_route
+-end_incremental``, ``clknet_1_1_3_core_clk_regs`` had lost its wire and had no guide, so the detailed
+router left it open; nothing in the script had touched it. The probe also stopped on ``[ERROR ODB-0370]
+Attempt to disconnect term A of dont_touch instance clkbuf_1_1_2_core_clk``, where the script connects a
+freed trunk net's pin again. Fixes: trunk wires are copied before each incremental global route and a
+trunk net that lost its wire there, with unchanged pins and not freed on purpose, gets its copy back; a
+trunk net whose Metal2 wire or cut lies within 1 um of a new or changed cell loses its wire and is routed
+again; the clock buffer's ``dont_touch`` is lifted for that reconnection.
+
+Probe 3, with those fixes (commit 9e293c1's ``flow/eco.tcl`` less its guide and refine parts): 12 trunk
+nets next to 983 new or changed cells were routed again and 18 held; the detailed route ended with no
+violation; the antenna round freed 3 trunk nets next to diodes and wrote back one that the global route
+had removed. ``signoff run --only routing`` on the result:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 169 s
+           fail top_layer: 57 nets above Metal5: adc_clk on TopMetal2 at 105.000 1417.000 um, ...
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Opens and rule markers pass; only the tool row of the bond pads is left (against 9 open trunk nets and
+21 markers in the release run). Timing on the ECO's own extraction, read in a fresh session with every
+corner loaded: setup -0.47 ns on 7 endpoints (``u_rptq.write_data[36]`` -0.47, channel 1's
+``read_sample[8]`` -0.31, the rest -0.05 or better), hold +0.03 ns at the fast corner. The release's hold
+misses came from the open trunk: ``clknet_2_3_0_core_clk_regs`` then loaded its driver with 164 fF.
+
+Probe 4 added the session that repairs on the ECO's own extraction. With every repair move it stopped
+on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout1770/X' and net 'net1770'``,
+first in the setup repair and then in the slew repair; with sizing, pin swaps and buffer removal only, and
+no slew repair, it took setup from -0.467 to +0.034 ns before its route (7 cells resized, 11 pin swaps,
+1 hold cell) and routed 13 nets again with the trunk held. After the route, ``u_rptq.write_data[36]``
+read -0.40 ns and four more endpoints -0.07 to 0.00 ns (total -0.51 ns). That path's ``_73710_``
+(``sg13g2_nand2_2`` at 1,946, 2,068 um) drives 361 fF with a 1.77 ns slew to its load ``_73711_`` at
+1,948, 1,595 um, across a bank row: a placement cause that sizing does not reach. ``signoff run --only
+routing`` on probe 4's database again passed 5 of 6 items, with only the tool row left.
+
+The clean clone's first ECO runs on the new grid (``make eco``) found two more faults: a trunk net freed
+in the antenna round after being held in the repair round had lost its guides with the hold and was left
+open (``core_clk``, ``clknet_1_0_3_core_clk_regs``, ``clknet_1_1_3_core_clk_regs``); with the hold giving
+the guides back after the route (commit 9e293c1), ``core_clk`` freed there stopped the router with
+DRT-0218 as in probe 1. Fixes in commit 4c676ff: a freed net's guides are cleared so that the global
+router alone gives new ones; changed cells are legalized with placement blockages over the trunk's Metal2 wires
+and Via1 and Via2 cuts (0.6 um margin), so that fewer trunk nets need freeing. A check on the release
+database showed that the legalizer does not move cells that already stand legally inside such a blockage,
+so the blockages act on new cells only.
+
+The figures session's ``func after`` line in ``reports/5_3_eco.txt`` includes the forwarded clock paths
+that the other sessions exclude, and reads -1.24 ns setup and -2.80 ns hold where a session with them
+excluded reads -0.40 and +0.03 ns; it is not a closure figure.

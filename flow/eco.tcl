@@ -310,9 +310,13 @@ proc add_antenna_diodes {nets per_net} {
 
 # A trunk wire on Metal2, or a trunk cut to Metal2, over or next to a cell that this stage
 # adds, resizes or moves can block that cell's pin access, and the router cannot move a
-# held wire: such a trunk
-# net loses its wire and is routed again from its global route, with one pin connected
-# again so that the incremental global router takes it as changed.
+# held wire: such a trunk net loses its wire and is routed again from its global route,
+# with one pin connected again so that the incremental global router takes it as changed.
+# This is done in the repair session only, where the trunk still has the main route's
+# guides. In a later round, a freed trunk net was left open (its guides had gone with an
+# earlier hold, or were cleared on purpose: the incremental global router gave it none) or
+# stopped the router (DRT-0218 on core_clk, with the guides given back); there the
+# changed cells are legalized off the trunk and the whole trunk is held.
 proc free_trunk_near {insts margin} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu $margin]
@@ -370,9 +374,6 @@ proc free_trunk_near {insts margin} {
     }
     if {$near} {
       odb::dbWire_destroy $wire
-      # Guides that an earlier hold gave back mixed with the new global route and stopped
-      # the router (DRT-0218 on core_clk), so the global router alone gives the new ones.
-      $net clearGuides
       set iterm [lindex [$net getITerms] 0]
       set inst [$iterm getInst]
       set dont_touch [$inst isDoNotTouch]
@@ -428,17 +429,9 @@ proc antenna_rounds {label name_prefix} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set moved {}
-    foreach inst [$block getInsts] {
-      if {[changed $snapshot $inst]} {
-        lappend moved $inst
-      }
-    }
-    set freed [free_trunk_near $moved 1.0]
     global_route -end_incremental
-    set restored [restore_lost_trunk_wires $trunk_copies $freed]
+    set restored [restore_lost_trunk_wires $trunk_copies {}]
     record "${label}antenna round $round: $added diodes on [llength $nets] nets,\
-      [llength $freed] trunk nets next to them routed again: $freed;\
       [llength $restored] trunk wires that the global route removed written back: $restored"
     route_holding_trunk "${label}antenna round $round" $::prefix.${name_prefix}$round.drc.rpt
     check_antennas
@@ -646,18 +639,11 @@ if {$step eq "refine"} {
   legalize_changed $snapshot 0.6
   save_changed $snapshot
   set rerouted [destroy_changed_wires $snapshot]
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {[changed $snapshot $inst]} {
-      lappend moved $inst
-    }
-  }
-  set freed [free_trunk_near $moved 1.0]
   global_route -end_incremental
-  set restored [restore_lost_trunk_wires $trunk_copies $freed]
+  set restored [restore_lost_trunk_wires $trunk_copies {}]
   record "func refine: [llength $restored] trunk wires that the global route removed written back: $restored"
   record "func refine: [expr {$cells_setup - $cells_before}] setup cells, [expr {$cells_hold - $cells_setup}] hold cells,\
-    [llength $moved] new or changed cells, $rerouted nets routed again, [llength $freed] trunk nets next to them: $freed"
+    $rerouted nets routed again"
   route_holding_trunk "func refine" $prefix.refine.drc.rpt
   antenna_rounds "refine " eco_refine_antenna_
   global_connect

@@ -628,11 +628,20 @@ if {$step eq "refine"} {
   load_eco_parasitics
   exclude_forwarded_clock_paths
   record [timing_line "func refine before"]
-  # Rebuffering builds trees from the global routes, which the incremental router does not
-  # hold for every net (RSZ-0074 on a fanout buffer's net), so the moves here keep the nets.
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence unbuffer,sizeup,swap -verbose
+  # Rebuffering and buffer removal build trees from the global routes, which the incremental
+  # router does not hold for every net (RSZ-0074 on a fanout buffer's net, with every move
+  # and again with buffer removal and pin swaps), so the setup repair only sizes, as the
+  # repair session's does. Should a repair stop all the same, the session says so and ends
+  # without writing, and the database stays as the repair session left it.
+  if {[catch {repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup -verbose} message]} {
+    record "func refine: setup repair stopped ($message); the database is left as it was"
+    exit
+  }
   set cells_setup [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 0.05 -verbose
+  if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} message]} {
+    record "func refine: hold repair stopped ($message); the database is left as it was"
+    exit
+  }
   set cells_hold [llength [$block getInsts]]
   # No slew and capacitance repair here: it stopped on the same missing global routes
   # (RSZ-0074), and the repair session has done it; sign-off's electrical check judges it.

@@ -445,3 +445,11 @@ so the blockages act on new cells only.
 The figures session's ``func after`` line in ``reports/5_3_eco.txt`` includes the forwarded clock paths
 that the other sessions exclude, and reads -1.24 ns setup and -2.80 ns hold where a session with them
 excluded reads -0.40 and +0.03 ns; it is not a closure figure.
+
+Probe 5 ran every ECO session of commit 7fc0cb2 (trunk freeing in the repair session only; the refine
+with buffer removal, sizing and pin swaps) on the same routed database, as ``make eco`` runs them: 5 trunk
+nets routed again in the repair session, the whole trunk held in every later round, two trunk wires that
+the antenna round's global route removed written back (``clknet_1_1_3_core_clk_regs``,
+``clknet_2_3_0_core_clk_regs``), and a refine with one hold cell and no setup move. Timing on its
+extraction in a fresh session: setup -0.29 ns on 3 endpoints (``u_rptq.write_data[36]``, the rest -0.01
+ns), TNS -0.31 ns.

@@ -27,6 +27,16 @@ nothing before it. Later commits change documents, records and `signoff/pending`
 the placement now groups 8 bank pins a BIST input buffer, which is not part of release 1.0 and has been
 run through placement only.
 
+**Since release 1.0** (commits ae4713f to bbd4b2e, `runs/closure.rst`): the power grid puts a
+TopMetal1 strap every 50.4 um a net in place of 75.6 um, for the EM misses next to the rails' via stacks;
+the ECO holds the clock trunk around each of its detailed routes (the trunk nets as special nets, their
+wires and guides given back after the route), routes again only the trunk nets next to changed cells
+in its repair session, writes back trunk wires that the incremental global route removed, and ends with
+one more repair on its own extraction. On the release's routed database these scripts leave no open net
+and no rule marker in the routing check (against 9 open trunk nets and 21 markers in the release), hold
+at +0.03 ns at the fast corner, and setup -0.29 ns on 3 endpoints (probes 3 to 5). These are probe
+figures, not a sign-off run; the table below is still release 1.0's.
+
 **Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
 in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of
 about 32,000 (`runs/cell_count.rst` gives the reason: the kit's cells are smaller than the estimate assumed,

@@ -235,3 +235,24 @@ through against the third full pass's paths before the change.
        after its own detailed route. The last session only checks, with a stop on any unrouted signal net.
      - ECO of closure pass p7: no signal net open, antenna check passed. Open: the ECO's detailed routes
        re-route clock trunk nets and leave 9 of them open (routing check of p7)
+   * - C9
+     - high
+     - The ECO's detailed routes re-route clock trunk nets, which carry the ``clock_trunk`` rule, and leave
+       some open without a router violation (9 in the release run), which fails routing, LVS, DRC,
+       parasitics and hold (an open trunk net loaded its buffer with 164 fF). A FIXED wire type did not
+       hold them.
+     - Around each detailed route of the ECO, the trunk nets are special nets whose shapes are special
+       wires, and their own wires and guides are given back after it. Only the repair session routes a
+       trunk net again, when its Metal2 wire or cut lies next to a changed cell. Trunk wires that the
+       incremental global route removes are written back, and changed cells are legalized off the
+       trunk's Metal2.
+     - probes 3 to 5 in ``runs/closure.rst`` (routing check: no open, no rule marker; hold +0.03 ns at
+       the fast corner); the closing run's routing, LVS and DRC checks
+   * - C10
+     - medium
+     - Metal1 cell pins next to a rail's via stack carry the rail's current: 107 to 109% of 60% of the
+       LEF limit at 1.25 times the windowed peak power in the release run, with TopMetal1 straps every
+       75.6 um a net.
+     - TopMetal1 straps every 50.4 um a net, which cuts the longest rail segment between two stacks of
+       one net by a third.
+     - ``make em_check`` on the closing run's sign-off currents (``runs/ir_em.rst``)

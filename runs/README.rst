@@ -126,3 +126,12 @@ figure the run did not produce.
      - kit deck 20 markers, router 21 markers and 9 open nets, all on clock trunk nets that the ECO re-routed
      - 1.100
      - ``closure.rst``
+   * - held-trunk probes 1 to 5: ECO sessions by hand on release 1.0's routed database (scripts of commits 9e293c1 to 7fc0cb2)
+     - ECO; ``signoff run --only routing`` on probes 3 to 5
+     - -0.29 (probe 5, ECO extraction)
+     - -0.31
+     - +0.03 (probe 3)
+     - \-
+     - router 0 markers after the repair route; routing check 5 of 6 (tool row only); probes 1 and 2 stopped on 2 open trunk nets
+     - \-
+     - ``closure.rst``

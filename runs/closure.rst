@@ -452,4 +452,4 @@ nets routed again in the repair session, the whole trunk held in every later rou
 the antenna round's global route removed written back (``clknet_1_1_3_core_clk_regs``,
 ``clknet_2_3_0_core_clk_regs``), and a refine with one hold cell and no setup move. Timing on its
 extraction in a fresh session: setup -0.29 ns on 3 endpoints (``u_rptq.write_data[36]``, the rest -0.01
-ns), TNS -0.31 ns.
+ns), TNS -0.31 ns. ``signoff run --only routing`` on it: 5 of 6 items passed, only the tool row left.

@@ -126,7 +126,7 @@ figure the run did not produce.
      - kit deck 20 markers, router 21 markers and 9 open nets, all on clock trunk nets that the ECO re-routed
      - 1.100
      - ``closure.rst``
-   * - held-trunk probes 1 to 5: ECO sessions by hand on release 1.0's routed database (scripts of commits 9e293c1 to 7fc0cb2)
+   * - held-trunk probes 1 to 5: ECO sessions by hand on release 1.0's routed database (working copies of flow/eco.tcl up to commit 7fc0cb2)
      - ECO; ``signoff run --only routing`` on probes 3 to 5
      - -0.29 (probe 5, ECO extraction)
      - -0.31

@@ -254,5 +254,5 @@ through against the third full pass's paths before the change.
        LEF limit at 1.25 times the windowed peak power in the release run, with TopMetal1 straps every
        75.6 um a net.
      - TopMetal1 straps every 50.4 um a net, which cuts the longest rail segment between two stacks of
-       one net by a third.
+       one net by a third. The closing run's worst pin shape falls from 107 to 95% of the limit.
      - ``make em_check`` on the closing run's sign-off currents (``runs/ir_em.rst``)

@@ -153,8 +153,10 @@ is sized at 1.25 times that, about 145 mA, against 60% of the technology LEF's D
   segment carries the current of the cells between two stacks of its net. At the 75.6 um
   TopMetal1 pitch of release 1.0, the EM check of the release run found 0.19 mA in a rail
   next to a stack at 1.25 times the windowed peak power (70% of the limit), and 107 to
-  109% in three cell pin shapes beside such stacks; the pitch of 50.4 um cuts the rail
-  current by about a third (runs/ir_em.rst).
+  109% in three cell pin shapes beside such stacks. With the pitch of 50.4 um, the closing
+  run's check reads at most 95% on a cell pin shape and 67% on a rail (runs/ir_em.rst):
+  less than the third that the shorter rail segments suggest, because the worst pin lies
+  close to a stack in both grids.
 * Banks: three VDD and two VSS straps on Metal5 over every bank, 2.0 um wide, at 19.0,
   57.3, 95.7, 134.0 and 172.3 um from its lower edge. The pattern is symmetric about the
   middle, so in R0 and in MX one VDD strap crosses the 38.8 um periphery band, where

@@ -10,32 +10,42 @@ routed cells and 11 SRAM macros.
 
 ![Routed ddp_chip](runs/6_final.png)
 
-The picture is the routed and filled design of release 1.0 (closure pass p7, `runs/closure.rst`): banks
+The picture is the routed and filled design of the closing run (`runs/closure.rst`): banks
 in six rows with their pin edges facing three logic strips, the report-queue banks at the east end of row D,
 the blocked east part of row B, and the process-monitor keep-out in the south-east corner.
 
 ## Status
 
-**Release 1.0 is commit d3a50b6, and it is not signed off.** Its `make signoff`, started with `build/`
-empty on a clean clone, ended in SIGNOFF OPEN: 22 groups pass, and every miss stands in `signoff/pending`.
-Of the project's own checks, scan shift, four-state, netlist BIST with and without a fault, the routed
-floorplan check, the clock trunk check and every bad input pass; `em_check` and the views' SPEF read-back
-fail. Only SIGNOFF PASS signs the design off. The clone started at commit e3534c6. Its ECO stage stopped
-twice (`runs/closure.rst`), and the run went on at commits 3637287 and d3a50b6, whose only change to
-the flow's inputs is in `flow/eco.tcl`, so that the stamps reran the ECO and every later stage and
-nothing before it. Later commits change documents, records and `signoff/pending`, and one flow script:
-the placement now groups 8 bank pins a BIST input buffer, which is not part of release 1.0 and has been
-run through placement only.
+**The closing run is not signed off.** `make signoff` on a clean clone (`build/` empty, clone made at
+commit 6298764; the power grid, ECO and refine commits ae4713f to bbd4b2e were pulled while it ran, so
+that the content stamps redid the power grid and every later stage; nothing was run by hand or with
+`make -o`) ended in **SIGNOFF FAIL**: 22 groups pass; `drc`, `lvs` and `parasitics` failed only because
+`signoff/pending` at that commit still held their rows from release 1.0 ("nothing fails under the
+pending row ... remove the row"), since the kit's DRC deck (0 violations), LVS and parasitics now pass;
+`slack`, `electrical` and `routing` are open. Those three rows were taken out at commit 618b0b0, and
+`make signoff_checks` at that commit on the same final database gives the verdict with the corrected
+list (recorded in `runs/closure.rst` when it has ended). Of the project's own checks, scan shift through
+the four chains, four-state, netlist BIST with and without a fault, EM at 1.25 times the windowed peak,
+the routed floorplan check, the clock trunk check and every bad input pass. Only SIGNOFF PASS signs the
+design off.
 
-**Since release 1.0** (commits ae4713f to bbd4b2e, `runs/closure.rst`): the power grid puts a
-TopMetal1 strap every 50.4 um a net in place of 75.6 um, for the EM misses next to the rails' via stacks;
-the ECO holds the clock trunk around each of its detailed routes (the trunk nets as special nets, their
-wires and guides given back after the route), routes again only the trunk nets next to changed cells
-in its repair session, writes back trunk wires that the incremental global route removed, and ends with
-one more repair on its own extraction. On the release's routed database these scripts leave no open net
-and no rule marker in the routing check (against 9 open trunk nets and 21 markers in the release), hold
-at +0.03 ns at the fast corner, and setup -0.29 ns on 3 endpoints (probes 3 to 5). These are probe
-figures, not a sign-off run; the table below is still release 1.0's.
+Open (`signoff/pending`):
+
+- Setup -0.034 ns at the slow corner in func and bist, on 1 endpoint of 17,550: channel 0's
+  `merge_amplitude[8]` to `forward_entry[63]`, a path that carries two hold cells of the test-mode hold
+  repair. Three attempts since the third pass: -2.118, -0.488 and -0.034 ns (`runs/closure.rst`).
+- Slew at the slow corner on 2 pins: bank pin `u_ch0.u_way2` `A_DIN[27]` at 0.629 ns against 0.595, and
+  `_71300_/B1` at 2.510 ns against 2.507.
+- `routing:top_layer` is a `tool:` row: the check counts the chip's ports, which are the pad cells'
+  TopMetal2 bond-pad pins, as signal nets above Metal5. Tried again with signoff 1.6d on the closing run,
+  with the same result. The routed floorplan check's layer test stands in (`make floorplan_check_final`:
+  no signal wire or via above Metal5) and passes.
+
+**Release 1.0 is commit d3a50b6** (not signed off; SIGNOFF OPEN with 9 open trunk nets, 20 DRC markers,
+-0.488 ns setup and -0.066 ns hold; `runs/closure.rst`, `runs/signoff.csv` history in git). The closing
+run's changes since: the power grid's TopMetal1 straps every 50.4 um a net (EM beside the rails' via
+stacks), the ECO holding the clock trunk around its detailed routes, and one more repair session on the
+ECO's own extraction.
 
 **Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
 in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of
@@ -46,38 +56,38 @@ so the count is 44% over with 11% more area). The outline is the locked goal: co
 `doc/design_review.rst` (C1, C2): the registered SPI read stage, a `core_run` copy per channel strip, and
 `keep` on `core_run` and the BIST collars' control registers so that synthesis no longer merges them.
 
-**Figures.** The table comes from the release run (`make signoff` at commit d3a50b6, signoff 1.6d), its
-`signoff run` and the project's own checks on its final database.
+**Figures.** The table comes from the closing run (`make signoff` on a clean clone, flow scripts of
+commit bbd4b2e, signoff 1.6d), its `signoff run` and the project's own checks on its final database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, lowest channel (`bench_sample_rate_msps`) | at least 50 | 50.0 | release run, bench run `test=workload` |
-| capacity at 62.5 MS/s offered | 57.5 M sets/s | 57.55 | release run, bench run `test=overrate` |
-| bench runs on RTL and on the final netlist | all pass | 17 of 17, gatesim 24 of 24 | release run |
-| coverage, lines / branches | 90% | 100% / 99.1% | release run |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | release run |
-| cells, planned size | 46,485 at first synthesis | 46,397 (sign-off count, buffers and ties aside) | release run |
-| setup slack, slow corner, func and bist | 0 or better | -0.488 ns on 43 endpoints (third pass: -2.118 on 147) | release run, open |
-| hold slack at the fast corner, every mode | 0 or better | -0.066 ns on 81 endpoints in every mode (third pass: -1.006 in shift) | release run, open |
-| hold slack at the slow corner, every mode | 0 or better | +0.142 ns | release run |
-| recovery and removal | 0 or better | met, +1.395 / +0.577 ns (third pass: -0.021 ns) | release run |
-| port budgets and port skew, every mode and corner | the specification's | met | release run (`sdc`, `clocks`) |
-| clock slew, typical corner | 150 ps | 104 ps (third pass: 763 ps) | release run |
-| slew, capacitance and fanout | Liberty and SDC limits | slew and capacitance met; 40 BIST input buffers at fanout 16 against 8 | release run, open |
-| flow timing against sign-off | a few tens of ps | within 0.5 ps in every mode and corner (`runs/timing_correlation.rst`); -0.488 ns in both on the release database | release run, `make timing_final` |
-| utilization, square core | 52% | 53.1% (die 8,584,900 um2, in the locked range; core 2,220 by 2,215 um) | release run |
-| power at peak workload (windowed, typical corner) | \- | 110.3 mW (estimate: typical-only bank models) | release run |
-| static IR drop at peak workload | 1.6% a rail (2% at 1.25 times peak) | 0.696% VDD, 0.587% VSS | release run (estimate) |
-| grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | 3 Metal1 cell pin segments at 107 to 109% of it, at the east end of row D; wires and vias 70% at most | `make em_check` in the release run (estimate), open |
-| antennas | none | none | release run |
-| routing: opens, router rules | none | 9 clock trunk nets open, 21 rule markers on them, from the ECO's detailed routes | release run, open |
-| LVS | clean | 25 of 26 items (the 9 trunk nets) | release run, open |
-| DRC, kit deck with fill | clean | 20 markers (M2.b 1, M2.d 6, M3.d 5, M4.d 7, M5.d 1), all on the same trunk nets; fill windows, TopVia2 and slits pass | release run, open |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the check counts the bond pads' TopMetal2 pins (tool row) | `make floorplan_check_final` in the release run |
-| core clock trunk width | twice minimum | all 30 trunk nets carry the rule, every piece 0.40 um (patches at pins aside) | `make clock_trunk_check` in the release run |
-| scan shift, four chains | balanced | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit | `runs/bist_scan.rst` (release run) |
-| memory BIST on the final netlist | pass, and a stuck bit found | all 11 pass in 48.8 us; the stuck bit read back as `0x80000064` (macro 7, address 100) | `runs/bist_scan.rst` (release run) |
-| hand-off views | built and read back | 8 of 9 (the SPEF and func SDC read-back fails on the 9 open trunk nets) | `make views` in the release run |
+| throughput, lowest channel (`bench_sample_rate_msps`) | at least 50 | 50.0 | closing run, bench run `test=workload` |
+| capacity at 62.5 MS/s offered | 57.5 M sets/s | 57.55 | closing run, bench run `test=overrate` |
+| bench runs on RTL and on the final netlist | all pass | 17 of 17, gatesim 24 of 24 | closing run |
+| coverage, lines / branches | 90% | 100% / 99.1% | closing run |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | closing run |
+| cells, planned size | 46,485 at first synthesis | 46,397 (sign-off count, buffers and ties aside); 64,797 placed | closing run |
+| setup slack, slow corner, func and bist | 0 or better | -0.034 ns on 1 endpoint (release: -0.488 on 43; third pass: -2.118 on 147) | closing run, open |
+| hold slack at the fast corner, every mode | 0 or better | +0.042 ns (release: -0.066) | closing run |
+| hold slack at the slow corner, every mode | 0 or better | +0.162 ns | closing run |
+| recovery and removal | 0 or better | met, +1.000 / +0.208 ns | closing run |
+| port budgets and port skew, every mode and corner | the specification's | met | closing run (`sdc`, `clocks`) |
+| clock slew, typical corner | 150 ps | 129 ps | closing run |
+| slew, capacitance and fanout | Liberty and SDC limits | fanout and capacitance met (BIST input buffers at 8 loads at most); slew over on 2 pins by 0.003 and 0.034 ns | closing run, open |
+| flow timing against sign-off | a few tens of ps | -0.034 ns in both on the final database; within 0.5 ps in every mode and corner (`runs/timing_correlation.rst`) | closing run, `make timing_final` |
+| utilization, square core | 52% | 53.1% (die 8,584,900 um2, in the locked range; core 2,220 by 2,215 um) | closing run |
+| power at peak workload (windowed, typical corner) | \- | 110.4 mW (estimate: typical-only bank models) | closing run |
+| static IR drop at peak workload | 1.6% a rail (2% at 1.25 times peak) | 0.636% VDD, 0.51% VSS | closing run (estimate) |
+| grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | met: 95% at most (a Metal1 cell pin), Metal1 rails 67% (release: 109%) | `make em_check` in the closing run (estimate) |
+| antennas | none | none | closing run |
+| routing: opens, router rules | none | none (release: 9 open trunk nets, 21 markers) | closing run |
+| LVS | clean | clean | closing run (the failed group is the stale pending row only) |
+| DRC, kit deck with fill | clean | 0 violations; fill windows, TopVia2 and slits pass; 920 Pad.fR markers inside the kit's pad cells not counted | closing run (the failed group is the stale pending row only) |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the check counts the bond pads' TopMetal2 pins (tool row) | `make floorplan_check_final` in the closing run |
+| core clock trunk width | twice minimum | all 30 trunk nets carry the rule at 0.40 um (patches at pins aside) | `make clock_trunk_check` in the closing run |
+| scan shift, four chains | balanced | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit | closing run's own checks |
+| memory BIST on the final netlist | pass, and a stuck bit found | all 11 pass in 48.8 us; the stuck bit read back as `0x80000064` (macro 7, address 100) | closing run's own checks |
+| hand-off views | built and read back | see `runs/closure.rst` (running when this table was written) | `make views` in the closing run |
 
 What is closed:
 
@@ -85,31 +95,16 @@ What is closed:
   with the 77-pad map (`doc/integration.rst`), the plan and floorplan, and the review table.
 - The flow from synthesis to the sealed, filled GDS with the ECO stage, and flow timing that equals the
   sign-off's.
-- The SPI read path, the reset recovery, the clock slew, the slow-corner and test-mode hold, the bank BIST
-  input slews, antennas and the supply connection of the ECO's cells, each at its cause (review rows C1 to C8
-  and R10, `runs/closure.rst`).
-- Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (110.3 mW on the
-  release database; 100.1 mW against 77.9 mW over the whole run on the base build), found from gate-level
-  toggles by `tests/power_window.py`.
-- `make views` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each read back.
+- The SPI read path, the reset recovery, the clock slew, hold in every mode and corner, the bank BIST
+  input slews and fanout, antennas, the clock trunk through the ECO, and EM beside the rails' via stacks,
+  each at its cause (review rows C1 to C10 and R10, `runs/closure.rst`).
+- Routing, LVS, parasitics and the kit's DRC deck with fill, on the closing run's database.
+- Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (110.4 mW in
+  the closing run), found from gate-level toggles by `tests/power_window.py`.
 
-What is open (`signoff/pending`):
-
-- Setup at the slow corner (-0.488 ns, 43 endpoints), on nets that the router took round a bank row and on
-  channel 0's bank reads, and hold at the fast corner (-0.066 ns, 81 endpoints in every mode), which the
-  ECO's routing took back from its hold margin.
-- Nine clock trunk nets that the ECO's detailed routes re-routed and left open, which fail routing, LVS,
-  parasitics and DRC. A probe that keeps the trunk fixed in the ECO left 2 of them (`runs/closure.rst`).
-- The fanout of 40 BIST input buffers (16 pins a buffer against 8). The placement script groups 8 pins a
-  buffer since the release, run through placement only.
-- EM at 1.25 times the windowed peak power: three Metal1 cell pin segments at 107 to 109% of 60% of the
-  LEF limit, next to the report queue's banks (`runs/ir_em.rst`). The same check read 96% on p5 at
-  108.6 mW.
-- The hand-off views: the SPEF and func SDC read-back fails on the 9 open trunk nets; the other eight views
-  are built and read back.
-- `routing:top_layer` is a `tool:` row: the check counts the chip's ports, which are the pad cells'
-  TopMetal2 bond-pad pins, as signal nets above Metal5. It was tried again with signoff 1.6d, with the same
-  result. The routed floorplan check's layer test stands in.
+What is open (`signoff/pending`): the setup miss of 0.034 ns on one endpoint, the two slew pins, and the
+`routing:top_layer` tool row, as listed above; and the sign-off verdict itself, which reads FAIL on the
+closing run for the three stale pending rows and is being run again with the corrected list.
 
 ## Build and test
 

@@ -11,6 +11,35 @@ Peak workload is the ``[power]`` window of ``signoff/ddp_chip.toml``, 77,900 to 
 ``test=workload``. ``tests/power_window.py`` found it as the heaviest 1,000 ``clk`` cycles of the final
 netlist's toggles (5,991.6 toggles per cycle, 1.294 times the whole run).
 
+Closing run
+-----------
+
+The closing run (``make signoff`` on a clean clone, flow scripts of commit bbd4b2e, ``runs/closure.rst``)
+judged the same window on a grid with TopMetal1 straps every 50.4 um a net (75.6 um before). The EM check
+is ``tests/em_check.py`` on that run's current files (the ``em_check`` step of ``make signoff``, and the
+same script run by hand on them while the views were built, with the same result).
+
+=======================================  ===================================================
+figure                                   closing run
+=======================================  ===================================================
+power in the window (typical corner)     110.4 mW (internal 82.7, switching 27.7)
+worst static drop, VDD                   7.63 mV, 0.636%, at ``clkload549`` (977.7, 2034.1) um
+worst static drop, VSS                   6.12 mV, 0.510%, at ``wire6105`` (1963.6, 1613.8) um
+drop at 1.25 times, VDD / VSS            0.795% / 0.638% (scaled by hand, limit 2%)
+worst current density at 1.25 times      0.569 mA/um on a Metal1 cell pin, 95% of the derated limit (0.600),
+                                         VDD at (2060.7, 1609.6) um, the pin that read 107% in the release run
+worst Metal1 wire at 1.25 times          0.400 mA/um, 67% of the derated limit
+worst via at 1.25 times                  Via1 to Via4 0.038 mA/cut (16%), TopVia1 0.158 mA/cut (19%),
+                                         TopVia2 0.654 mA/cut (11%)
+=======================================  ===================================================
+
+``EM CHECK PASS``. The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are now of this run
+(``tests/ir_map.py`` on its ``ir/*.voltage.csv``). The shorter rail segments took the worst pin from 107
+to 95% and the worst rail from 70 to 67%, less than the third that the pitch suggests, because the worst
+pin lies close to a stack in both grids. The release run's three pins carried rail current, not their own
+cells' (both cells have no internal or switching power in the sign-off power run). These figures are
+estimates, for the reasons below.
+
 Release run (closure pass p7)
 -----------------------------
 

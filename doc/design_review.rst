@@ -246,8 +246,8 @@ through against the third full pass's paths before the change.
        trunk net again, when its Metal2 wire or cut lies next to a changed cell. Trunk wires that the
        incremental global route removes are written back, and changed cells are legalized off the
        trunk's Metal2.
-     - probes 3 to 5 in ``runs/closure.rst`` (routing check: no open, no rule marker; hold +0.03 ns at
-       the fast corner); the closing run's routing, LVS and DRC checks
+     - probes 3 to 5 in ``runs/closure.rst``; the closing run: routing without open or marker, LVS clean,
+       kit deck 0 violations, hold +0.042 ns at the fast corner
    * - C10
      - medium
      - Metal1 cell pins next to a rail's via stack carry the rail's current: 107 to 109% of 60% of the
@@ -255,4 +255,4 @@ through against the third full pass's paths before the change.
        75.6 um a net.
      - TopMetal1 straps every 50.4 um a net, which cuts the longest rail segment between two stacks of
        one net by a third. The closing run's worst pin shape falls from 107 to 95% of the limit.
-     - ``make em_check`` on the closing run's sign-off currents (``runs/ir_em.rst``)
+     - ``make em_check`` on the closing run's sign-off currents: passes, 95% at most (``runs/ir_em.rst``)

@@ -135,3 +135,12 @@ figure the run did not produce.
      - router 0 markers after the repair route; routing check 5 of 6 (tool row only); probes 1 and 2 stopped on 2 open trunk nets
      - \-
      - ``closure.rst``
+   * - closing run: TopMetal1 straps at 50.4 um, trunk held in the ECO, refine session (flow scripts of commit bbd4b2e)
+     - routed, filled, sealed GDS; ``make signoff``: SIGNOFF FAIL on 3 stale pending rows, open slack, electrical, tool row
+     - -0.034
+     - -0.034
+     - +0.042
+     - 0
+     - kit deck 0 violations; router 0 markers, no open net; LVS clean
+     - 1.103
+     - ``closure.rst``

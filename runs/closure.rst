@@ -453,3 +453,40 @@ the antenna round's global route removed written back (``clknet_1_1_3_core_clk_r
 ``clknet_2_3_0_core_clk_regs``), and a refine with one hold cell and no setup move. Timing on its
 extraction in a fresh session: setup -0.29 ns on 3 endpoints (``u_rptq.write_data[36]``, the rest -0.01
 ns), TNS -0.31 ns. ``signoff run --only routing`` on it: 5 of 6 items passed, only the tool row left.
+
+Closing run
+-----------
+
+``make signoff`` on a clean clone of this repository (``build/`` empty), started at commit 6298764. While it
+ran, commits ae4713f (power grid) to bbd4b2e (ECO) were pulled, and the content stamps redid the power grid
+and every later stage; three ECO attempts stopped on the faults of 9e293c1 to 7fc0cb2 described above (the
+make target deletes a stopped stage's database), and the fourth, at bbd4b2e, went through to the GDS and
+the checks. Nothing was run by hand or with ``make -o``. Flow scripts: commit bbd4b2e; signoff 1.6d.
+
+ECO: 685 hold cells in shift and 1 in capture; in func, 60 electrical and setup cells and 10 hold cells,
+5 trunk nets next to changed cells routed again and 25 held, no router violation; antenna rounds of 99 and
+6 diodes, with two trunk wires that the global route removed written back; the refine session read
+-0.773 ns on 30 endpoints on the ECO's extraction, resized 22 cells (to +0.039 ns before its route) and
+added 5 hold cells. Final database: 64,797 cells, 53.1% utilization, 0 router violations.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ddp_chip (not signed off): 22 passed; failed: drc, lvs, parasitics; open: routing, slack, electrical
+   FAIL  drc          3 of 4 items passed      fail pending/*: nothing fails under the pending row ddp_chip:drc: remove the row
+   FAIL  lvs          26 of 27 items passed    fail pending/*: nothing fails under the pending row ddp_chip:lvs: remove the row
+   FAIL  parasitics   3 of 4 items passed      fail pending/*: nothing fails under the pending row ddp_chip:parasitics: remove the row
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.034057 ns, merge_amplitude[8]/Q to forward_entry[63]/D; 1 of 17550 endpoints miss
+   OPEN  electrical   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_ch0.u_way2.u_macro/A_DIN[27] 0.6288 ns (at most 0.5952), _71300_/B1 2.51 ns (at most 2.507)
+   OPEN  routing      5 of 6 items passed      fail top_layer (the tool row)
+
+The three failed groups fail only on rows of ``signoff/pending`` that the release had needed: the kit's
+DRC deck reads 0 violations (920 Pad.fR markers inside the kit's pad cells not counted), LVS and
+parasitics pass. Commit 618b0b0 takes those rows out; ``make signoff_checks`` at that commit on the same
+final database gives the verdict with the corrected list. Own checks: all pass (scan shift, four-state,
+netlist BIST with and without a fault, EM, routed floorplan check, clock trunk check, views, and every bad
+input).
+
+The setup miss is channel 0's ``merge_amplitude[8]`` to ``forward_entry[63]``: its launching register
+drives 99 fF with a 0.63 ns edge, and the path carries two ``sg13g2_dlygate4sd3_1`` hold cells of the
+test-mode hold repair (0.85 and 0.74 ns) on the functional branch. Hold is met in every mode and corner:
++0.042 ns at the fast corner (the release: -0.066), +0.162 ns at the slow one.

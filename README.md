@@ -87,7 +87,7 @@ commit bbd4b2e, signoff 1.6d), its `signoff run` and the project's own checks on
 | core clock trunk width | twice minimum | all 30 trunk nets carry the rule at 0.40 um (patches at pins aside) | `make clock_trunk_check` in the closing run |
 | scan shift, four chains | balanced | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit | closing run's own checks |
 | memory BIST on the final netlist | pass, and a stuck bit found | all 11 pass in 48.8 us; the stuck bit read back as `0x80000064` (macro 7, address 100) | closing run's own checks |
-| hand-off views | built and read back | see `runs/closure.rst` (running when this table was written) | `make views` in the closing run |
+| hand-off views | built and read back | all 9 built and read back, each bad input fails | `make views` in the closing run |
 
 What is closed:
 

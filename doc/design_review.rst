@@ -94,8 +94,9 @@ First review
        the test clock muxes took ``clk`` near the root and the flow repaired func only. The closure passes
        balance the muxes at the clock tree and repair hold in each test mode. In closure pass p7 (the
        release run, ``runs/closure.rst``) hold is met at the slow corner in every mode (+0.142 ns) and
-       shift and capture no longer differ from func. Open: -0.066 ns at the fast corner on 81 endpoints
-       in every mode, among them one bank ``A_DIN`` pin at -0.02 ns, which the ECO's routing took back
+       shift and capture no longer differ from func; -0.066 ns remained at the fast corner, from an open
+       clock trunk net. Closed by the closing run (``runs/closure.rst``): hold met in every mode and
+       corner, +0.042 ns at the fast corner and +0.162 ns at the slow one.
    * - R11
      - medium
      - A throughput figure measured at line rate cannot exceed 50, and a set in flight at the snapshot gives
@@ -181,7 +182,7 @@ through against the third full pass's paths before the change.
        register takes the registered values one cycle later. The port still answers at SCK edge 16.
      - bench, every run with SPI reads (``make function``); a bench run with the new register file and the
        old SPI wait fails on stale reads; setup in ``runs/closure.rst``. Release run: channel 1's
-       ``read_sample`` is 0.18 ns short on a detoured net (open, in the slack row)
+       ``read_sample`` was 0.18 ns short on a detoured net; met in the closing run
    * - C2
      - medium
      - One ``core_run`` register drives about 4,000 reset pins over the die through repair chains: recovery
@@ -196,7 +197,7 @@ through against the third full pass's paths before the change.
        registers placed far from the pin edge: -0.10 ns on channel 0.
      - The registers that take ``A_DOUT`` are placed in front of their pins before legalization.
      - bank read paths in ``runs/closure.rst``. Release run: channel 0 way 1's reads are 0.07 ns short
-       (open, in the slack row)
+       (release run); met in the closing run, whose one setup miss is elsewhere (slack row)
    * - C4
      - medium
      - In shift and capture each test clock mux takes ``clk`` near the root, so the registers behind it
@@ -204,7 +205,7 @@ through against the third full pass's paths before the change.
      - Delay buffers in front of each mux's test input, up to the register tree's mean arrival, and hold
        repair in each test mode.
      - hold in shift and capture in ``runs/closure.rst``. Release run: met at the slow corner, and at the fast
-       corner the same -0.066 ns as func (open, in the slack row)
+       corner the same -0.066 ns as func; the closing run meets hold in every mode and corner
    * - C5
      - low
      - A gated clock leaf with a few far sinks kept a 763 ps edge at the typical corner.

@@ -482,7 +482,13 @@ added 5 hold cells. Final database: 64,797 cells, 53.1% utilization, 0 router vi
 The three failed groups fail only on rows of ``signoff/pending`` that the release had needed: the kit's
 DRC deck reads 0 violations (920 Pad.fR markers inside the kit's pad cells not counted), LVS and
 parasitics pass. Commit 618b0b0 takes those rows out; ``make signoff_checks`` at that commit on the same
-final database gives the verdict with the corrected list. Own checks: all pass (scan shift, four-state,
+final database (a second clean clone, ``SIGNOFF_FINAL`` pointed at the closing run's ``6_final``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ddp_chip (not signed off): 25 passed; open: routing, slack, electrical
+
+with the same slack, electrical and tool-row items. Own checks: all pass (scan shift, four-state,
 netlist BIST with and without a fault, EM, routed floorplan check, clock trunk check, views, and every bad
 input).
 

@@ -23,8 +23,8 @@ that the content stamps redid the power grid and every later stage; nothing was 
 `signoff/pending` at that commit still held their rows from release 1.0 ("nothing fails under the
 pending row ... remove the row"), since the kit's DRC deck (0 violations), LVS and parasitics now pass;
 `slack`, `electrical` and `routing` are open. Those three rows were taken out at commit 618b0b0, and
-`make signoff_checks` at that commit on the same final database gives the verdict with the corrected
-list (recorded in `runs/closure.rst` when it has ended). Of the project's own checks, scan shift through
+`make signoff_checks` at that commit on the same final database ended in **SIGNOFF OPEN: 25 groups pass;
+open: routing (the tool row), slack, electrical**, every miss in `signoff/pending`. Of the project's own checks, scan shift through
 the four chains, four-state, netlist BIST with and without a fault, EM at 1.25 times the windowed peak,
 the routed floorplan check, the clock trunk check and every bad input pass. Only SIGNOFF PASS signs the
 design off.
@@ -103,8 +103,8 @@ What is closed:
   the closing run), found from gate-level toggles by `tests/power_window.py`.
 
 What is open (`signoff/pending`): the setup miss of 0.034 ns on one endpoint, the two slew pins, and the
-`routing:top_layer` tool row, as listed above; and the sign-off verdict itself, which reads FAIL on the
-closing run for the three stale pending rows and is being run again with the corrected list.
+`routing:top_layer` tool row, as listed above. With the corrected pending list the verdict is SIGNOFF
+OPEN (25 groups pass); the closing run itself read FAIL on the three stale rows.
 
 ## Build and test
 

@@ -98,8 +98,9 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 # ECO ON THE ROUTED DATABASE
 # Extraction of the routed design as the sign-off does it, buffers on slow clock nets, hold
 # repair in each test mode without routing, then repair in func at every corner and an
-# incremental route of every net that the sessions touched, and antennas; then one more repair
-# on the stage's own extraction and its figures. Each session's figures are in
+# incremental route of every net that the sessions touched, and antennas; then two rounds of
+# repair on the stage's own extraction (setup by sizing with a margin, slew by hand, hold),
+# each followed by its figures and extraction. Each session's figures are in
 # reports/5_3_eco.txt.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	rm -f $(REPORTS)/5_3_eco.txt $(BUILD)/5_3_eco.changed
@@ -116,10 +117,12 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=antennas \
 	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_antennas.log flow/eco.tcl
-	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=refine \
-	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_refine.log flow/eco.tcl
-	$(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=antennas \
-	  timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_figures.log flow/eco.tcl
+	for round in refine refine2; do \
+	  $(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=refine REFINE_LABEL=$$round \
+	    timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_$$round.log flow/eco.tcl || exit 1; \
+	  $(BACKEND_ENV) SIGNOFF_MODE=func CORNERS="$(ECO_CORNERS)" ECO_STEP=antennas \
+	    timeout $(DETAILED_ROUTE_SECONDS) $(BACKEND_OPENROAD) -log $(LOGS)/5_3_eco_figures_$$round.log flow/eco.tcl || exit 1; \
+	done
 	cat $(REPORTS)/5_3_eco.txt
 
 # FILL, VIEWS AND PARASITICS

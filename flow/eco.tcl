@@ -611,7 +611,129 @@ proc load_eco_parasitics {} {
   }
 }
 
+# SLEW BY HAND
+# repair_design stops in the refine session on nets without global routes (RSZ-0074), and
+# in the repair session it judged two nets by its own wire estimates and left them over the
+# limit at the extraction (the closing run: a nor2_1 driving a bank's A_DIN[27] 110 um away
+# at 0.629 ns against the pin's 0.595 ns, and a nand2_2 driving 0.43 pF over 520 um at
+# 2.51 ns against 2.507 ns). The pins over their limit at the ECO's own extraction are
+# mended here: the driver takes the next drive strength of its own function, and a driver
+# that has none, or that stays over the limit, gets a sg13g2_buf_8 beside it that drives
+# the net. The output pads' own pins stand apart, as in the sign-off's macro pin limits.
+# The limits are the libraries' own: a pin within them is left alone.
+proc slew_violators {} {
+  # The sessions' own target of 1.0 ns is lifted here, so that only the cells' and the
+  # banks' limits count, as in the sign-off.
+  set_max_transition 100.0 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_transition 1.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      error "slew report line not understood: $line"
+    }
+    dict set pins $pin [list $limit $slew]
+  }
+  return $pins
+}
+
+proc pad_pin {pin_name} {
+  # A chip port is a pad's bond-pad pin.
+  if {[string first / $pin_name] < 0} {
+    return 1
+  }
+  set pin [get_pins $pin_name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [string match sg13g2_IOPad* [[$inst getMaster] getName]]
+}
+
+proc next_drive {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> base drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells ${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other] && $other > $drive && \
+        ($best eq "" || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc slew_driver {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+      return [list [get_full_name $net] [get_full_name [get_cells -of_objects $pin]]]
+    }
+  }
+  return {}
+}
+
+proc repair_slew_by_hand {label} {
+  set block [ord::get_db_block]
+  set resized {}
+  set buffered {}
+  set left {}
+  for {set round 0} {$round < 2} {incr round} {
+    set nets {}
+    dict for {pin figures} [slew_violators] {
+      if {[pad_pin $pin]} {
+        continue
+      }
+      set driver [slew_driver $pin]
+      if {$driver eq ""} {
+        lappend left $pin
+        continue
+      }
+      dict set nets [lindex $driver 0] [list [lindex $driver 1] $pin {*}$figures]
+    }
+    dict for {net entry} $nets {
+      lassign $entry inst_name pin limit slew
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [string match sg13g2_IOPad* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        lappend left $pin
+        continue
+      }
+      set bigger [next_drive [[$inst getMaster] getName]]
+      if {$round == 0 && $bigger ne ""} {
+        replace_cell $inst_name $bigger
+        lappend resized "$inst_name $bigger ($pin $slew/$limit ns)"
+      } else {
+        lassign [$inst getLocation] x y
+        incr ::slew_buffer_count
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name slewbuf_$::slew_buffer_count -net_name slewbuf_net_$::slew_buffer_count
+        lappend buffered "$net ($pin $slew/$limit ns)"
+      }
+    }
+  }
+  set still {}
+  dict for {pin figures} [slew_violators] {
+    if {![pad_pin $pin]} {
+      lappend still "$pin [lindex $figures 1]/[lindex $figures 0] ns"
+    }
+  }
+  record "$label: slew by hand, [llength $resized] drivers resized: $resized"
+  record "$label: slew by hand, [llength $buffered] nets buffered: $buffered"
+  record "$label: slew by hand, [llength $still] pins over the limit left: $still"
+  return [expr {[llength $resized] + [llength $buffered]}]
+}
+
+set refine_setup_margin 0.10
 if {$step eq "refine"} {
+  set label [expr {[info exists ::env(REFINE_LABEL)] ? $::env(REFINE_LABEL) : "refine"}]
   set snapshot [placement_snapshot]
   set cells_before [llength [$block getInsts]]
   set trunk_copies [save_trunk_wires]
@@ -627,34 +749,48 @@ if {$step eq "refine"} {
   # before it, the repair built trees from the global routes and stopped (RSZ-0074).
   load_eco_parasitics
   exclude_forwarded_clock_paths
-  record [timing_line "func refine before"]
+  record [timing_line "func $label before"]
   # Rebuffering and buffer removal build trees from the global routes, which the incremental
   # router does not hold for every net (RSZ-0074 on a fanout buffer's net, with every move
   # and again with buffer removal and pin swaps), so the setup repair only sizes, as the
   # repair session's does. Should a repair stop all the same, the session says so and ends
   # without writing, and the database stays as the repair session left it.
-  if {[catch {repair_timing -setup -setup_margin 0.03 -repair_tns 100 -sequence sizeup -verbose} message]} {
-    record "func refine: setup repair stopped ($message); the database is left as it was"
+  # The margin of 0.10 ns covers what the route of the changed nets takes back: with 0.03,
+  # the closing run's refine ended at +0.039 ns and its final extraction read -0.034 ns on
+  # an endpoint that the repair had not touched (runs/closure.rst).
+  if {[catch {repair_timing -setup -setup_margin $::refine_setup_margin -repair_tns 100 -sequence sizeup -verbose} message]} {
+    record "func $label: setup repair stopped ($message); the database is left as it was"
     exit
   }
   set cells_setup [llength [$block getInsts]]
+  set slew_changes [repair_slew_by_hand "func $label"]
+  set cells_slew [llength [$block getInsts]]
   if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} message]} {
-    record "func refine: hold repair stopped ($message); the database is left as it was"
+    record "func $label: hold repair stopped ($message); the database is left as it was"
     exit
   }
   set cells_hold [llength [$block getInsts]]
-  # No slew and capacitance repair here: it stopped on the same missing global routes
-  # (RSZ-0074), and the repair session has done it; sign-off's electrical check judges it.
+  move_hold_cells_to_sinks $snapshot
+  set touched 0
+  foreach inst [$block getInsts] {
+    if {[changed $snapshot $inst]} {
+      incr touched
+    }
+  }
+  if {$touched == 0} {
+    record "func $label: nothing to mend, the database is left as it was"
+    exit
+  }
   legalize_changed $snapshot 0.6
   save_changed $snapshot
   set rerouted [destroy_changed_wires $snapshot]
   global_route -end_incremental
   set restored [restore_lost_trunk_wires $trunk_copies {}]
-  record "func refine: [llength $restored] trunk wires that the global route removed written back: $restored"
-  record "func refine: [expr {$cells_setup - $cells_before}] setup cells, [expr {$cells_hold - $cells_setup}] hold cells,\
-    $rerouted nets routed again"
-  route_holding_trunk "func refine" $prefix.refine.drc.rpt
-  antenna_rounds "refine " eco_refine_antenna_
+  record "func $label: [llength $restored] trunk wires that the global route removed written back: $restored"
+  record "func $label: $touched cells added or resized, [expr {$cells_setup - $cells_before}] setup cells,\
+    [expr {$cells_slew - $cells_setup}] slew buffers, [expr {$cells_hold - $cells_slew}] hold cells, $rerouted nets routed again"
+  route_holding_trunk "func $label" $prefix.$label.drc.rpt
+  antenna_rounds "$label " eco_${label}_antenna_
   global_connect
   write_db $::env(BUILD)/5_3_eco.odb
   exit
@@ -691,4 +827,8 @@ foreach corner $corners {
   extract_corner_parasitics $corner $::env(BUILD)/5_3_eco_$corner.spef
   read_spef -corner $corner $::env(BUILD)/5_3_eco_$corner.spef
 }
+# With the three corners loaded, the forwarded clocks' latency mixes them, so the report
+# port and clk_half_q paths are left out of this line (the closing run's figures read
+# -1.377 ns with them, -0.034 ns at the sign-off); the one-corner reports judge them.
+exclude_forwarded_clock_paths
 record [timing_line "func after"]

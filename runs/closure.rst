@@ -488,11 +488,67 @@ final database (a second clean clone, ``SIGNOFF_FINAL`` pointed at the closing r
 
    SIGNOFF OPEN ddp_chip (not signed off): 25 passed; open: routing, slack, electrical
 
-with the same slack, electrical and tool-row items. Own checks: all pass (scan shift, four-state,
-netlist BIST with and without a fault, EM, routed floorplan check, clock trunk check, views, and every bad
-input).
+with the same slack, electrical and tool-row items. Own checks: in the closing run's ``make signoff``
+every one passed (own_checks with scan shift, four-state and netlist BIST with and without a fault,
+em_check, own_bad_inputs, floorplan_check_final, clock_trunk_check and its bad input, views and
+views_bad); the ``make signoff_checks`` rerun passed own_checks and em_check and was stopped by the end of
+the session in own_bad_inputs, so its later steps were not run again.
 
 The setup miss is channel 0's ``merge_amplitude[8]`` to ``forward_entry[63]``: its launching register
 drives 99 fF with a 0.63 ns edge, and the path carries two ``sg13g2_dlygate4sd3_1`` hold cells of the
 test-mode hold repair (0.85 and 0.74 ns) on the functional branch. Hold is met in every mode and corner:
 +0.042 ns at the fast corner (the release: -0.066), +0.162 ns at the slow one.
+
+Probe 6: the refine of commit e162d7a on the closing database
+------------------------------------------------------------
+
+Read of the two misses on the closing run's final database (OpenROAD, slow corner, its own SPEF):
+
+- ``u_ch0.u_way2`` ``A_DIN[27]`` is driven by a ``sg13g2_nor2_1`` 110 um away (35 fF) at 0.629 ns; the
+  bank pin allows 0.595 ns.
+- ``_71300_/B1`` is driven by a ``sg13g2_nand2_2`` 520 um away, whose routed net carries 0.43 pF (the same
+  in the routed stage's extraction before the ECO), at 2.51 ns against the cell's 2.507 ns. The repair
+  session's ``repair_design`` saw both nets over its target and judged them by its own wire estimates,
+  which left them over the libraries' limits at the extraction; the refine session could not run it
+  (RSZ-0074, above).
+- The refine had repaired setup to +0.039 ns with a 0.03 ns margin; ``forward_entry[63]`` was not among
+  its endpoints and lost 0.07 ns to the route of the nets that the refine changed.
+
+Fix (commit e162d7a): the refine repairs setup by sizing to a 0.10 ns margin; pins over the libraries'
+own slew limits at the ECO's extraction are mended by hand (the driver's next drive strength, or a
+``sg13g2_buf_8`` beside a driver that has none); its hold cells go to their sinks; a second refine round
+with its own figures follows; and the figures line leaves out the forwarded clock paths as the repairs do,
+which makes it equal to the sign-off's (it read -1.377 ns in the closing run, the sign-off -0.034).
+
+Probe: one refine round of e162d7a (``ECO_STEP=refine REFINE_LABEL=refine2``), its figures session, the
+finish stage and the one-corner timing reports, on a copy of the closing run's ECO database:
+
+.. code-block:: text
+
+   eco: func refine2 before: setup -0.034 ns (tns -0.034), hold 0.043 ns (tns 0.000), 1 setup and 0 hold endpoints
+   eco: func refine2: slew by hand, 1 drivers resized: {_52522_ sg13g2_nor2_2 (u_core.u_ch0.u_way2.u_macro/A_DIN[27] 0.6288/0.5952 ns)}
+   eco: func refine2: slew by hand, 1 nets buffered: {_32855_ (_71300_/B1 2.5100/2.5074 ns)}
+   eco: func refine2: 15 cells added or resized, 0 setup cells, 1 slew buffers, 1 hold cells, 36 nets routed again
+   eco: func after: setup 0.018 ns (tns 0.000), hold 0.043 ns (tns 0.000), 0 setup and 0 hold endpoints
+   timing 6_final func slow: setup wns 0.018 tns 0.000, hold wns 0.162 tns 0.000
+   timing 6_final func fast: setup wns 3.042 tns 0.000, hold wns 0.043 tns 0.000
+
+``signoff run --only slack,electrical,parasitics,antenna,clocks`` on it (with the pending rows of the time):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   37 of 38 items passed
+           fail pending/*: nothing fails under the pending row ddp_chip:electrical: remove the row
+   FAIL  slack        84 of 85 items passed
+           fail pending/*: nothing fails under the pending row ddp_chip:slack: remove the row
+   PASS  clocks       32 of 32 items passed
+   figures: period_ns=8.695 setup_slack_ns=0.018318 hold_slack_ns=0.042751
+
+Setup and slew pass there, so commit f25cd04 takes their rows out of ``signoff/pending``. The worst setup
+path is now a bank read (``u_ch2.u_way1`` ``A_DOUT[10]`` to ``u_ch2.u_engine.read_data[74]``, +0.018 ns):
+the bank's clock arrives 1.42 ns after the capturing register's, and the bank takes 6.78 ns from clock to
+``A_DOUT`` at the slow corner; an earlier bank clock would take the same time from the bank's address and
+data inputs, which are as tight (``A_ADDR[1]`` of ``u_ch2.u_way2`` read -0.007 ns during the closing run's refine). This probe is no
+closure: the clean run below judges the committed scripts.

@@ -4,7 +4,9 @@ Design review findings
 The plan was reviewed against the requirements before design work started, and again later by reading the
 plan alone. Each finding below has a failing case that was worked through the plan, the fix that we took, and
 the test or run that covers it. Bench runs are the ``+test=`` runs of ``tb/ddp_chip_tb.sv`` (``tb/README.rst``
-lists what each one checks). A finding whose covering run has not been made yet is marked open.
+lists what each one checks). A finding whose covering run has not been made yet is marked open. "The
+closing run" is ``make signoff`` on a clean clone of commit f25cd04 (``runs/closure.rst``, closing run 2),
+SIGNOFF OPEN with only the ``routing:top_layer`` tool row open.
 
 First review
 ------------
@@ -197,7 +199,7 @@ through against the third full pass's paths before the change.
        registers placed far from the pin edge: -0.10 ns on channel 0.
      - The registers that take ``A_DOUT`` are placed in front of their pins before legalization.
      - bank read paths in ``runs/closure.rst``. Release run: channel 0 way 1's reads are 0.07 ns short
-       (release run); met in the closing run, whose one setup miss is elsewhere (slack row)
+       (release run); met in the closing run (setup +0.040 ns over every endpoint, the worst a bank read)
    * - C4
      - medium
      - In shift and capture each test clock mux takes ``clk`` near the root, so the registers behind it
@@ -248,7 +250,7 @@ through against the third full pass's paths before the change.
        incremental global route removes are written back, and changed cells are legalized off the
        trunk's Metal2.
      - probes 3 to 5 in ``runs/closure.rst``; the closing run: routing without open or marker, LVS clean,
-       kit deck 0 violations, hold +0.042 ns at the fast corner
+       kit deck 0 violations, hold +0.043 ns at the fast corner
    * - C10
      - medium
      - Metal1 cell pins next to a rail's via stack carry the rail's current: 107 to 109% of 60% of the
@@ -257,3 +259,13 @@ through against the third full pass's paths before the change.
      - TopMetal1 straps every 50.4 um a net, which cuts the longest rail segment between two stacks of
        one net by a third. The closing run's worst pin shape falls from 107 to 95% of the limit.
      - ``make em_check`` on the closing run's sign-off currents: passes, 95% at most (``runs/ir_em.rst``)
+   * - C11
+     - medium
+     - The ECO's last repair met setup with a 0.03 ns margin, and the route of the nets it changed took
+       0.07 ns back on an endpoint it had not touched (-0.034 ns); the repair session's ``repair_design``
+       judged two long nets by its own wire estimates and left them over the libraries' slew limits.
+     - Two refine rounds on the ECO's own extraction: setup sizing to a 0.10 ns margin, pins over the
+       libraries' slew limits mended by hand (next drive strength, or a buffer at the driver), hold cells
+       at their sinks.
+     - probe 6 and closing run 2 in ``runs/closure.rst``: setup +0.040 ns, no slew, capacitance or fanout
+       miss, hold +0.043 ns at the fast corner

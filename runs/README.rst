@@ -144,3 +144,21 @@ figure the run did not produce.
      - kit deck 0 violations; router 0 markers, no open net; LVS clean
      - 1.103
      - ``closure.rst``
+   * - probe 6: one refine round of commit e162d7a on the closing run's ECO database
+     - ECO, finish; ``signoff run --only slack,electrical,parasitics,antenna,clocks``
+     - +0.018
+     - 0
+     - +0.043
+     - \-
+     - slack and electrical pass (their stale pending rows aside)
+     - \-
+     - ``closure.rst``
+   * - closing run 2: refine rounds with a setup margin and slew by hand (make signoff on a clean clone of f25cd04)
+     - routed, filled, sealed GDS; ``make signoff``: SIGNOFF OPEN, 27 groups pass, only the tool row open; every own check passes
+     - +0.040
+     - 0
+     - +0.043
+     - 0
+     - kit deck 0 violations; router 0 markers, no open net; LVS clean
+     - 1.103
+     - ``closure.rst``

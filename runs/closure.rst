@@ -552,3 +552,48 @@ the bank's clock arrives 1.42 ns after the capturing register's, and the bank ta
 ``A_DOUT`` at the slow corner; an earlier bank clock would take the same time from the bank's address and
 data inputs, which are as tight (``A_ADDR[1]`` of ``u_ch2.u_way2`` read -0.007 ns during the closing run's refine). This probe is no
 closure: the clean run below judges the committed scripts.
+
+Closing run 2
+-------------
+
+``make signoff`` on a clean clone of commit f25cd04 (``build/`` empty; flow scripts of e162d7a; signoff
+1.6d), every stage rebuilt from synthesis to the sealed, filled GDS, nothing run by hand or with
+``make -o``. Up to the ECO's antenna rounds its figures equal the first closing run's (the flow repeats
+exactly at pinned thread counts). ECO refine rounds:
+
+.. code-block:: text
+
+   eco: func refine before: setup -0.773 ns (tns -7.168), hold 0.013 ns (tns 0.000), 30 setup and 0 hold endpoints
+   eco: func refine: slew by hand, 1 drivers resized: {_52522_ sg13g2_nor2_2 (u_core.u_ch0.u_way2.u_macro/A_DIN[27] 0.6288/0.5952 ns)}
+   eco: func refine: slew by hand, 1 nets buffered: {_32855_ (_71300_/B1 2.5104/2.5074 ns)}
+   eco: func refine: 37 cells added or resized, 0 setup cells, 1 slew buffers, 6 hold cells, 80 nets routed again
+   eco: func refine2 before: setup 0.040 ns (tns 0.000), hold 0.043 ns (tns 0.000), 0 setup and 0 hold endpoints
+   eco: func refine2: 2 cells added or resized, 0 setup cells, 0 slew buffers, 0 hold cells, 4 nets routed again
+   eco: func after: setup 0.040 ns (tns 0.000), hold 0.043 ns (tns 0.000), 0 setup and 0 hold endpoints
+
+Flow timing on the final database, one corner a session (``timing 6_final`` logs): func and bist setup
++0.040 ns at the slow corner, +2.451 typical, +3.042 fast; hold +0.043 ns fast, +0.119 typical, +0.161 slow
+in every mode. The sign-off reads the same setup and hold (``setup_slack_ns=0.040139``,
+``hold_slack_ns=0.042688``).
+
+.. code-block:: text
+
+   SIGNOFF OPEN ddp_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record, misses in signoff/pending
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        84 of 84 items passed
+   OPEN  routing      5 of 6 items passed
+           fail top_layer: 57 nets above Metal5: adc_clk on TopMetal2 at 105.000 1417.000 um, adc_data[0] on TopMetal2 at 105.000 368.000 um, ... and 52 more
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          26 of 26 items passed
+   figures: ... synth_cells=47758 die_area_um2=8.5849e+06 ... power_mw=110.43 period_ns=8.695 setup_slack_ns=0.040139 hold_slack_ns=0.042688
+
+Own checks, all passed: own_checks (scan shift through chains of 2,001, 2,001, 2,000 and 2,000 flops with no
+wrong bit; four-state; netlist BIST of all 11 banks in 48.8 us, and the stuck bit read back as
+``0x80000064``), em_check (95% of the limit at most, a Metal1 pin of VDD), own_bad_inputs,
+floorplan_check_final, clock_trunk_check and its bad input, views and views_bad. Other figures: 64,803
+placed cells, 46,397 logic cells, utilization 53.1%, clock slew 128.8 ps at the typical corner, IR drop
+0.636% VDD and 0.510% VSS at the windowed peak (estimates: typical-only bank models), DRC 0 with 920 Pad.fR
+markers inside the kit's pad cells not counted. The layout picture ``runs/6_final.png`` is this run's.
+
+Verdict: only the ``routing:top_layer`` tool row stays open. Setup and slew, open after three attempts
+(-2.118, -0.488, -0.034 ns), closed at the fourth.

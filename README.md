@@ -16,36 +16,34 @@ the blocked east part of row B, and the process-monitor keep-out in the south-ea
 
 ## Status
 
-**The closing run is not signed off.** `make signoff` on a clean clone (`build/` empty, clone made at
-commit 6298764; the power grid, ECO and refine commits ae4713f to bbd4b2e were pulled while it ran, so
-that the content stamps redid the power grid and every later stage; nothing was run by hand or with
-`make -o`) ended in **SIGNOFF FAIL**: 22 groups pass; `drc`, `lvs` and `parasitics` failed only because
-`signoff/pending` at that commit still held their rows from release 1.0 ("nothing fails under the
-pending row ... remove the row"), since the kit's DRC deck (0 violations), LVS and parasitics now pass;
-`slack`, `electrical` and `routing` are open. Those three rows were taken out at commit 618b0b0, and
-`make signoff_checks` at that commit on the same final database ended in **SIGNOFF OPEN: 25 groups pass;
-open: routing (the tool row), slack, electrical**, every miss in `signoff/pending`. Of the project's own checks, scan shift through
-the four chains, four-state, netlist BIST with and without a fault, EM at 1.25 times the windowed peak,
-the routed floorplan check, the clock trunk check and every bad input pass. Only SIGNOFF PASS signs the
-design off.
+**The closing run ends in SIGNOFF OPEN with only the `tool:` row open.** `make signoff` on a clean clone
+of commit f25cd04 (`build/` empty, every stage rebuilt from synthesis to the sealed, filled GDS, nothing run
+by hand or with `make -o`; signoff 1.6d) ended:
+
+    SIGNOFF OPEN ddp_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record, misses in signoff/pending
+
+and every project check passed: scan shift through the four chains, four-state, netlist BIST with and
+without a fault, EM at 1.25 times the windowed peak power, the routed floorplan check, the clock trunk
+check, the views, and each of their bad inputs. Only SIGNOFF PASS signs the design off, and the design is
+not signed off while the tool row stands.
 
 Open (`signoff/pending`):
 
-- Setup -0.034 ns at the slow corner in func and bist, on 1 endpoint of 17,550: channel 0's
-  `merge_amplitude[8]` to `forward_entry[63]`, a path that carries two hold cells of the test-mode hold
-  repair. Three attempts since the third pass: -2.118, -0.488 and -0.034 ns (`runs/closure.rst`).
-- Slew at the slow corner on 2 pins: bank pin `u_ch0.u_way2` `A_DIN[27]` at 0.629 ns against 0.595, and
-  `_71300_/B1` at 2.510 ns against 2.507.
-- `routing:top_layer` is a `tool:` row: the check counts the chip's ports, which are the pad cells'
-  TopMetal2 bond-pad pins, as signal nets above Metal5. Tried again with signoff 1.6d on the closing run,
-  with the same result. The routed floorplan check's layer test stands in (`make floorplan_check_final`:
-  no signal wire or via above Metal5) and passes.
+- `routing:top_layer` is a `tool:` row: the check counts the chip's 57 signal ports, which are the pad
+  cells' TopMetal2 bond-pad pins, as signal nets above Metal5 ("57 nets above Metal5: adc_clk on TopMetal2
+  at 105.000 1417.000 um, ..."), and no setting of the check separates bond-pad pins from routing. Tried
+  again with signoff 1.6d on the closing run, with the same result. Metal5 stays the limit and the ports
+  stay on the bond pads; the routed floorplan check's layer test stands in (`make floorplan_check_final`:
+  no signal wire or via above Metal5 on the final database) and passes.
+
+The earlier closing attempt (flow scripts of bbd4b2e) left setup -0.034 ns on one endpoint and two slew
+pins; the ECO's refine rounds of commit e162d7a closed both (`runs/closure.rst`, probe 6 and closing run 2).
 
 **Release 1.0 is commit d3a50b6** (not signed off; SIGNOFF OPEN with 9 open trunk nets, 20 DRC markers,
 -0.488 ns setup and -0.066 ns hold; `runs/closure.rst`, `runs/signoff.csv` history in git). The closing
 run's changes since: the power grid's TopMetal1 straps every 50.4 um a net (EM beside the rails' via
-stacks), the ECO holding the clock trunk around its detailed routes, and one more repair session on the
-ECO's own extraction.
+stacks), the ECO holding the clock trunk around its detailed routes, and two refine rounds on the ECO's own
+extraction (setup to a 0.10 ns margin, slew over the libraries' limits mended by hand).
 
 **Sizes.** The measured cell count is the planned size: 46,397 cells without buffers and ties at `TAPS` = 5
 in the release run (the flow's own count at synthesis is 46,485), against the requirements' estimate of
@@ -56,8 +54,8 @@ so the count is 44% over with 11% more area). The outline is the locked goal: co
 `doc/design_review.rst` (C1, C2): the registered SPI read stage, a `core_run` copy per channel strip, and
 `keep` on `core_run` and the BIST collars' control registers so that synthesis no longer merges them.
 
-**Figures.** The table comes from the closing run (`make signoff` on a clean clone, flow scripts of
-commit bbd4b2e, signoff 1.6d), its `signoff run` and the project's own checks on its final database.
+**Figures.** The table comes from the closing run (`make signoff` on a clean clone of commit f25cd04,
+signoff 1.6d), its `signoff run` and the project's own checks on its final database.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,23 +64,23 @@ commit bbd4b2e, signoff 1.6d), its `signoff run` and the project's own checks on
 | bench runs on RTL and on the final netlist | all pass | 17 of 17, gatesim 24 of 24 | closing run |
 | coverage, lines / branches | 90% | 100% / 99.1% | closing run |
 | mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | closing run |
-| cells, planned size | 46,485 at first synthesis | 46,397 (sign-off count, buffers and ties aside); 64,797 placed | closing run |
-| setup slack, slow corner, func and bist | 0 or better | -0.034 ns on 1 endpoint (release: -0.488 on 43; third pass: -2.118 on 147) | closing run, open |
-| hold slack at the fast corner, every mode | 0 or better | +0.042 ns (release: -0.066) | closing run |
-| hold slack at the slow corner, every mode | 0 or better | +0.162 ns | closing run |
-| recovery and removal | 0 or better | met, +1.000 / +0.208 ns | closing run |
+| cells, planned size | 46,485 at first synthesis | 46,397 (sign-off count, buffers and ties aside); 64,803 placed | closing run |
+| setup slack, slow corner, func and bist | 0 or better | +0.040 ns (first closing attempt: -0.034 on 1; release: -0.488 on 43; third pass: -2.118 on 147) | closing run |
+| hold slack at the fast corner, every mode | 0 or better | +0.043 ns (release: -0.066) | closing run |
+| hold slack at the slow corner, every mode | 0 or better | +0.161 ns | closing run |
+| recovery and removal | 0 or better | met, +0.999 / +0.208 ns | closing run |
 | port budgets and port skew, every mode and corner | the specification's | met | closing run (`sdc`, `clocks`) |
-| clock slew, typical corner | 150 ps | 129 ps | closing run |
-| slew, capacitance and fanout | Liberty and SDC limits | fanout and capacitance met (BIST input buffers at 8 loads at most); slew over on 2 pins by 0.003 and 0.034 ns | closing run, open |
-| flow timing against sign-off | a few tens of ps | -0.034 ns in both on the final database; within 0.5 ps in every mode and corner (`runs/timing_correlation.rst`) | closing run, `make timing_final` |
+| clock slew, typical corner | 150 ps | 129 ps (128.8) | closing run |
+| slew, capacitance and fanout | Liberty and SDC limits | met (first closing attempt: 2 slew pins over) | closing run |
+| flow timing against sign-off | a few tens of ps | +0.040 ns in both on the final database (setup); hold +0.043 in both | closing run, `timing 6_final` logs and `signoff run` |
 | utilization, square core | 52% | 53.1% (die 8,584,900 um2, in the locked range; core 2,220 by 2,215 um) | closing run |
 | power at peak workload (windowed, typical corner) | \- | 110.4 mW (estimate: typical-only bank models) | closing run |
 | static IR drop at peak workload | 1.6% a rail (2% at 1.25 times peak) | 0.636% VDD, 0.51% VSS | closing run (estimate) |
 | grid current density at 1.25 times peak, against 60% of the LEF limit | under the limit | met: 95% at most (a Metal1 cell pin), Metal1 rails 67% (release: 109%) | `make em_check` in the closing run (estimate) |
 | antennas | none | none | closing run |
 | routing: opens, router rules | none | none (release: 9 open trunk nets, 21 markers) | closing run |
-| LVS | clean | clean | closing run (the failed group is the stale pending row only) |
-| DRC, kit deck with fill | clean | 0 violations; fill windows, TopVia2 and slits pass; 920 Pad.fR markers inside the kit's pad cells not counted | closing run (the failed group is the stale pending row only) |
+| LVS | clean | clean | closing run |
+| DRC, kit deck with fill | clean | 0 violations; fill windows, TopVia2 and slits pass; 920 Pad.fR markers inside the kit's pad cells not counted | closing run |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; the check counts the bond pads' TopMetal2 pins (tool row) | `make floorplan_check_final` in the closing run |
 | core clock trunk width | twice minimum | all 30 trunk nets carry the rule at 0.40 um (patches at pins aside) | `make clock_trunk_check` in the closing run |
 | scan shift, four chains | balanced | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit | closing run's own checks |
@@ -98,13 +96,13 @@ What is closed:
 - The SPI read path, the reset recovery, the clock slew, hold in every mode and corner, the bank BIST
   input slews and fanout, antennas, the clock trunk through the ECO, and EM beside the rails' via stacks,
   each at its cause (review rows C1 to C10 and R10, `runs/closure.rst`).
+- Setup, hold, recovery and removal in every mode and corner; slew, capacitance and fanout.
 - Routing, LVS, parasitics and the kit's DRC deck with fill, on the closing run's database.
 - Power at peak workload: the sign-off power run is windowed on the heaviest 1,000 cycles (110.4 mW in
   the closing run), found from gate-level toggles by `tests/power_window.py`.
 
-What is open (`signoff/pending`): the setup miss of 0.034 ns on one endpoint, the two slew pins, and the
-`routing:top_layer` tool row, as listed above. With the corrected pending list the verdict is SIGNOFF
-OPEN (25 groups pass); the closing run itself read FAIL on the three stale rows.
+What is open (`signoff/pending`): only the `routing:top_layer` tool row, as listed above. The closing
+run's verdict is SIGNOFF OPEN with 27 groups passing.
 
 ## Build and test
 

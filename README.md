@@ -39,6 +39,10 @@ Open (`signoff/pending`):
 The earlier closing attempt (flow scripts of bbd4b2e) left setup -0.034 ns on one endpoint and two slew
 pins; the ECO's refine rounds of commit e162d7a closed both (`runs/closure.rst`, probe 6 and closing run 2).
 
+**Release 1.1 is commit f25cd04**, the closing run's commit: SIGNOFF OPEN with only the `routing:top_layer`
+tool row open, every project check passing; not signed off while that row stands. The records of the run
+were committed after it (commit f678aa1 and later), with no change to the flow or the RTL.
+
 **Release 1.0 is commit d3a50b6** (not signed off; SIGNOFF OPEN with 9 open trunk nets, 20 DRC markers,
 -0.488 ns setup and -0.066 ns hold; `runs/closure.rst`, `runs/signoff.csv` history in git). The closing
 run's changes since: the power grid's TopMetal1 straps every 50.4 um a net (EM beside the rails' via

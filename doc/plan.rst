@@ -226,7 +226,15 @@ Modes
 In test mode every scan flop is clocked by the rising edge of ``clk`` through the test muxes in the ``adc_clk``,
 ``spi_sck``, ``clk_half`` and ``clk_half_q`` trees. Each mux sits after any clock inversion, so no scan flop sees
 a falling edge and the chains need no lockup latch. The falling-edge flop that makes ``clk_half_q`` stays out of
-the chains.
+the chains. The four test inputs take ``clk`` through one clock gate enabled by ``test_mode``, so that the delay
+buffers that balance them stop in operation.
+
+Each channel takes a sample set at most every second cycle, so its data registers are clocked only when their
+stage holds a set. Every stage group of the filter, baseline, classifier and engine, each record slot of the
+report arbiter, the report queue's data registers and each BIST collar's data register sits behind a clock gate
+whose enable is the valid bit of the stage ahead (the compare strobe for a collar). Each event counter is clocked
+on its event or a clear, and each channel's configuration registers on a write to them. Valid bits and the sweep
+stay on the free clock. Of the 8,005 flops, 6,687 are behind such a gate.
 
 Test
 ----
@@ -234,8 +242,8 @@ Test
 - Four scan chains balanced within one flop, scan flops with asynchronous reset, inserted after synthesis by the
   flow's own scan stage. Ports ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en`` and ``test_mode`` are declared in
   the RTL. No chain ends on a synchronizer's first stage.
-- Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) on each channel, the BIST logic and the register file,
-  with the test enable driven by ``scan_en``.
+- Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) on each channel, the channel stages, the report path,
+  the BIST logic and collars and the register file, with the test enable driven by ``scan_en``.
 - Memory BIST runs March C- on all 11 macros at 115 MHz, is started and read over SPI, and reports pass, fail and
   the first failing address per macro.
 

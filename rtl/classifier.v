@@ -1,7 +1,9 @@
 // Two-threshold classifier that turns a corrected sample into a table request.
 module classifier (
     input             clk,
+    input             channel_clk,        // ahead of the channel's reset gate
     input             rst_n,
+    input             scan_en,
 
     input             in_valid,
     input      [15:0] in_corrected,       // signed
@@ -29,7 +31,25 @@ module classifier (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid     <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= in_valid;
+        end
+    end
+
+    // REQUEST FIELDS
+    // The fields are used only together with out_valid.
+    wire field_clk;
+
+    clock_gate u_field_gate (
+        .clk         (channel_clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+    );
+
+    always @(posedge field_clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_table     <= 1'b0;
             out_candidate <= 1'b0;
             out_direct    <= 1'b0;
@@ -38,7 +58,6 @@ module classifier (
             out_set       <= 9'd0;
             out_fine      <= 7'd0;
         end else begin
-            out_valid     <= in_valid;
             out_table     <= in_position_valid;
             out_candidate <= in_position_valid && at_low && !at_high;
             out_direct    <= in_position_valid && at_high;

@@ -3,7 +3,9 @@ module coincidence_engine #(
     parameter CHANNEL = 0
 ) (
     input              clk,
+    input              channel_clk,        // ahead of the channel's reset gate
     input              rst_n,
+    input              scan_en,
 
     // REQUEST
     input              req_valid,
@@ -73,10 +75,25 @@ module coincidence_engine #(
     reg [15:0] read_track;
     reg [8:0]  read_set;
     reg [6:0]  read_fine;
+    wire       read_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid     <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= req_valid;
+        end
+    end
+
+    clock_gate u_read_gate (
+        .clk         (channel_clk),
+        .enable      (req_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_table     <= 1'b0;
             read_candidate <= 1'b0;
             read_direct    <= 1'b0;
@@ -85,32 +102,44 @@ module coincidence_engine #(
             read_set       <= 9'd0;
             read_fine      <= 7'd0;
         end else begin
-            read_valid <= req_valid;
-            if (req_valid) begin
-                read_table     <= req_table & sweep_done;
-                read_candidate <= req_candidate;
-                read_direct    <= req_direct;
-                read_amplitude <= req_amplitude;
-                read_track     <= req_track;
-                read_set       <= req_set;
-                read_fine      <= req_fine;
-            end
+            read_table     <= req_table & sweep_done;
+            read_candidate <= req_candidate;
+            read_direct    <= req_direct;
+            read_amplitude <= req_amplitude;
+            read_track     <= req_track;
+            read_set       <= req_set;
+            read_fine      <= req_fine;
         end
     end
 
     // READ DATA REGISTER
     // The banks' clock-to-output leaves too little of the cycle for logic, so
-    // this register takes the bank outputs as they are.
+    // this register takes the bank outputs as they are. Its clock runs only at the
+    // end of the cycle after a request, when the outputs hold that request's read.
     reg [191:0] read_data;
     reg         compare_valid;
+    wire        read_data_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_data     <= 192'd0;
             compare_valid <= 1'b0;
         end else begin
-            read_data     <= bank_dout;
             compare_valid <= read_valid;
+        end
+    end
+
+    clock_gate u_read_data_gate (
+        .clk         (channel_clk),
+        .enable      (read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always @(posedge read_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= 192'd0;
+        end else begin
+            read_data <= bank_dout;
         end
     end
 
@@ -203,7 +232,7 @@ module coincidence_engine #(
     assign expired[2] = current[191] && !live[2];
 
     // MERGE STAGE REGISTERS
-    // These load every cycle and are used only in the cycle after compare_valid.
+    // These are clocked on compare_valid and used only in the cycle after it.
     reg         merge_valid;
     reg         merge_table;
     reg         merge_candidate;
@@ -225,10 +254,25 @@ module coincidence_engine #(
     reg [21:0]  merge_hit_sum_peak;
     reg         merge_same;
     reg         merge_raise;
+    wire        merge_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            merge_valid        <= 1'b0;
+            merge_valid <= 1'b0;
+        end else begin
+            merge_valid <= compare_valid;
+        end
+    end
+
+    clock_gate u_merge_gate (
+        .clk         (channel_clk),
+        .enable      (compare_valid),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    always @(posedge merge_clk or negedge rst_n) begin
+        if (!rst_n) begin
             merge_table        <= 1'b0;
             merge_candidate    <= 1'b0;
             merge_direct       <= 1'b0;
@@ -250,7 +294,6 @@ module coincidence_engine #(
             merge_same         <= 1'b0;
             merge_raise        <= 1'b0;
         end else begin
-            merge_valid        <= compare_valid;
             merge_table        <= read_table;
             merge_candidate    <= read_candidate;
             merge_direct       <= read_direct;
@@ -295,6 +338,12 @@ module coincidence_engine #(
     wire [63:0] merged_entry = {!confirm, merge_hit_fine, merge_track, new_hits, new_peak, new_sum};
     wire [63:0] fresh_entry = {1'b1, merge_fine, merge_track, 4'd1, merge_amplitude, 21'd0};
 
+    // A same-track hit that neither raises the peak nor confirms leaves its entry as it
+    // was, so its way is not written. The decision is taken from merge registers alone,
+    // because the sum of a same-track hit was already formed in the compare stage.
+    wire         same_confirm = (merge_hit_hits >= 4'd2) && (merge_hit_sum_peak >= {1'b0, cfg_report});
+    wire         unchanged = merge_same && !merge_raise && !same_confirm;
+
     wire [191:0] post_entry;
     wire [2:0]   way_write;
 
@@ -309,7 +358,7 @@ module coincidence_engine #(
                                                 : allocate ? fresh_entry
                                                 : scrub ? {1'b0, entry[62:0]}
                                                 : entry;
-            assign way_write[way] = write_slot && (update || allocate || scrub);
+            assign way_write[way] = write_slot && ((update && !unchanged) || allocate || scrub);
         end
     endgenerate
 
@@ -341,10 +390,25 @@ module coincidence_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             forward_valid <= 1'b0;
-            forward_set   <= 9'd0;
-            forward_entry <= 192'd0;
         end else if (write_slot) begin
             forward_valid <= 1'b1;
+        end
+    end
+
+    wire forward_clk;
+
+    clock_gate u_forward_gate (
+        .clk         (channel_clk),
+        .enable      (write_slot),
+        .test_enable (scan_en),
+        .gated_clk   (forward_clk)
+    );
+
+    always @(posedge forward_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_set   <= 9'd0;
+            forward_entry <= 192'd0;
+        end else begin
             forward_set   <= merge_set;
             forward_entry <= post_entry;
         end
@@ -354,22 +418,32 @@ module coincidence_engine #(
     // Record data loads only when a record can follow, so between records it
     // holds the last one instead of whatever the merge registers carry.
     wire record_load = write_slot && (merge_update || merge_direct);
+    wire record_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid <= 1'b0;
-            rec_data  <= 64'd0;
             ev_evict  <= 1'b0;
         end else begin
             rec_valid <= write_slot && (confirm || merge_direct);
             ev_evict  <= write_slot && merge_new && merge_full;
-            if (record_load) begin
-                if (merge_direct) begin
-                    rec_data <= {2'b01, CHANNEL_ID, 4'd0, merge_track, merge_set, merge_fine, 9'd0, merge_amplitude};
-                end else begin
-                    rec_data <= {2'b00, CHANNEL_ID, new_hits, merge_track, merge_set, merge_fine, 2'd0, total};
-                end
-            end
+        end
+    end
+
+    clock_gate u_record_gate (
+        .clk         (channel_clk),
+        .enable      (record_load),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rec_data <= 64'd0;
+        end else if (merge_direct) begin
+            rec_data <= {2'b01, CHANNEL_ID, 4'd0, merge_track, merge_set, merge_fine, 9'd0, merge_amplitude};
+        end else begin
+            rec_data <= {2'b00, CHANNEL_ID, new_hits, merge_track, merge_set, merge_fine, 2'd0, total};
         end
     end
 

@@ -54,7 +54,9 @@ module ddp_channel #(
 
     // LOGIC CLOCK
     // The banks and collars stay on clk, because BIST runs while the channel
-    // logic is held in reset.
+    // logic is held in reset. The stage gates inside the units also take clk, so
+    // that every gated branch is one gate deep like logic_clk. Their enables are
+    // valid flops, which are low in reset.
     wire logic_clk;
 
     clock_gate u_clock_gate (
@@ -91,16 +93,18 @@ module ddp_channel #(
         .TAPS      (TAPS),
         .TAG_WIDTH (TAG_WIDTH)
     ) u_filter (
-        .clk        (logic_clk),
-        .rst_n      (rst_n),
-        .in_valid   (in_valid),
-        .in_sample  (in_sample),
-        .in_tag     ({in_pos_valid, in_track, in_angle}),
-        .coeff      (cfg_coeff),
-        .out_valid  (filter_valid),
-        .out_primed (filter_primed),
-        .out_data   (filter_data),
-        .out_tag    (filter_tag)
+        .clk         (logic_clk),
+        .channel_clk (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .in_valid    (in_valid),
+        .in_sample   (in_sample),
+        .in_tag      ({in_pos_valid, in_track, in_angle}),
+        .coeff       (cfg_coeff),
+        .out_valid   (filter_valid),
+        .out_primed  (filter_primed),
+        .out_data    (filter_data),
+        .out_tag     (filter_tag)
     );
 
     // BASELINE
@@ -112,7 +116,9 @@ module ddp_channel #(
         .TAG_WIDTH (TAG_WIDTH)
     ) u_haze (
         .clk           (logic_clk),
+        .channel_clk   (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .in_valid      (filter_valid),
         .in_primed     (filter_primed),
         .in_data       (filter_data),
@@ -138,7 +144,9 @@ module ddp_channel #(
 
     classifier u_class (
         .clk               (logic_clk),
+        .channel_clk       (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .in_valid          (haze_valid),
         .in_corrected      (haze_corrected),
         .in_position_valid (haze_tag[32]),
@@ -168,7 +176,9 @@ module ddp_channel #(
         .CHANNEL (CHANNEL)
     ) u_engine (
         .clk              (logic_clk),
+        .channel_clk      (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .req_valid        (request_valid),
         .req_table        (request_table),
         .req_candidate    (request_candidate),
@@ -253,6 +263,7 @@ module ddp_channel #(
     mbist_collar #(.W(64)) u_collar0 (
         .clk          (clk),
         .rst_n        (bist_rst_n),
+        .scan_en      (scan_en),
         .clear        (bist_clear),
         .compare      (bist_compare),
         .expect_bit   (bist_expect),
@@ -265,6 +276,7 @@ module ddp_channel #(
     mbist_collar #(.W(64)) u_collar1 (
         .clk          (clk),
         .rst_n        (bist_rst_n),
+        .scan_en      (scan_en),
         .clear        (bist_clear),
         .compare      (bist_compare),
         .expect_bit   (bist_expect),
@@ -277,6 +289,7 @@ module ddp_channel #(
     mbist_collar #(.W(64)) u_collar2 (
         .clk          (clk),
         .rst_n        (bist_rst_n),
+        .scan_en      (scan_en),
         .clear        (bist_clear),
         .compare      (bist_compare),
         .expect_bit   (bist_expect),

@@ -444,6 +444,7 @@ module ddp_core #(
     report_arbiter u_arb (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .rec_valid (channel_rec_valid),
         .rec_data  (channel_rec_data),
         .ev_drop   (ev_drop),
@@ -456,6 +457,7 @@ module ddp_core #(
         .clk               (clk),
         .rst_n             (core_rst_n),
         .bist_rst_n        (rst_clk_n),
+        .scan_en           (scan_en),
         .push              (queue_push),
         .push_data         (queue_push_data),
         .full              (queue_full),

@@ -3,7 +3,9 @@ module haze_baseline #(
     parameter TAG_WIDTH = 33
 ) (
     input                      clk,
+    input                      channel_clk,        // ahead of the channel's reset gate
     input                      rst_n,
+    input                      scan_en,
 
     input                      in_valid,
     input                      in_primed,
@@ -46,40 +48,65 @@ module haze_baseline #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid     <= 1'b0;
-            out_corrected <= 16'd0;
-            out_tag       <= {TAG_WIDTH{1'b0}};
-            stage_primed  <= 1'b0;
-            stage_seeding <= 1'b0;
-            stage_step    <= 24'd0;
-            seeded        <= 1'b0;
+            out_valid    <= 1'b0;
+            stage_primed <= 1'b0;
+            seeded       <= 1'b0;
         end else begin
-            out_valid     <= in_valid;
-            out_corrected <= corrected;
-            out_tag       <= in_tag;
-            stage_primed  <= in_primed;
-            stage_seeding <= seeding;
-            stage_step    <= step[23:0];
+            out_valid    <= in_valid;
+            stage_primed <= in_primed;
             if (in_valid && in_primed) begin
                 seeded <= 1'b1;
             end
         end
     end
 
+    // STAGE
+    wire stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk         (channel_clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_corrected <= 16'd0;
+            out_tag       <= {TAG_WIDTH{1'b0}};
+            stage_seeding <= 1'b0;
+            stage_step    <= 24'd0;
+        end else begin
+            out_corrected <= corrected;
+            out_tag       <= in_tag;
+            stage_seeding <= seeding;
+            stage_step    <= step[23:0];
+        end
+    end
+
     // BASELINE UPDATE
     // The sum always fits 24 bits because each update moves the baseline toward
     // the new level and never past it.
+    wire        update = out_valid && stage_primed;
     wire        below = out_corrected[15] || (out_corrected[14:0] < cfg_low);
     wire [11:0] run_increment = (run_count == 12'hFFF) ? run_count : (run_count + 12'd1);
     wire [11:0] run_next = below ? 12'd0 : run_increment;
     wire        run_reached = (cfg_run != 12'd0) && (run_next >= cfg_run);
+    wire        update_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_update_gate (
+        .clk         (channel_clk),
+        .enable      (update),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    always @(posedge update_clk or negedge rst_n) begin
         if (!rst_n) begin
             level     <= 24'd0;
             run_count <= 12'd0;
             relock    <= 1'b0;
-        end else if (out_valid && stage_primed) begin
+        end else begin
             if (stage_seeding || below || relock) begin
                 level <= level + stage_step;
             end

@@ -4,7 +4,9 @@ module matched_filter #(
     parameter TAG_WIDTH = 33
 ) (
     input                        clk,
+    input                        channel_clk,        // ahead of the channel's reset gate
     input                        rst_n,
+    input                        scan_en,
 
     input                        in_valid,
     input      [11:0]            in_sample,
@@ -23,27 +25,26 @@ module matched_filter #(
     localparam [3:0] FULL = TAPS;
     localparam [3:0] BEFORE_FULL = TAPS - 1;
 
-    // HISTORY
-    // Sample x[n-i] sits at bits [12*i+11:12*i].
-    reg [12*TAPS-1:0]   history;
-    reg [3:0]           taken;                       // sets since reset, up to TAPS
-    reg                 history_valid;
-    reg                 history_primed;
-    reg [TAG_WIDTH-1:0] history_tag;
+    // STAGE CONTROL
+    reg [3:0] taken;                                 // sets since reset, up to TAPS
+    reg       history_valid;
+    reg       history_primed;
+    reg       presum_valid;
+    reg       presum_primed;
+    reg       product_valid;
+    reg       product_primed;
+    reg       pair_valid;
+    reg       pair_primed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            history        <= {12*TAPS{1'b0}};
             taken          <= 4'd0;
             history_valid  <= 1'b0;
             history_primed <= 1'b0;
-            history_tag    <= {TAG_WIDTH{1'b0}};
         end else begin
             history_valid  <= in_valid;
-            history_tag    <= in_tag;
             history_primed <= (taken >= BEFORE_FULL);
             if (in_valid) begin
-                history <= {history[12*TAPS-13:0], in_sample};
                 if (taken != FULL) begin
                     taken <= taken + 4'd1;
                 end
@@ -51,40 +52,108 @@ module matched_filter #(
         end
     end
 
-    // STAGE CONTROL
-    // Stage registers load every cycle. Each is read only in the cycle after its
-    // valid, so no load enable is needed.
-    reg                 presum_valid;
-    reg                 presum_primed;
-    reg [TAG_WIDTH-1:0] presum_tag;
-    reg                 product_valid;
-    reg                 product_primed;
-    reg [TAG_WIDTH-1:0] product_tag;
-    reg                 pair_valid;
-    reg                 pair_primed;
-    reg [TAG_WIDTH-1:0] pair_tag;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             presum_valid   <= 1'b0;
             presum_primed  <= 1'b0;
-            presum_tag     <= {TAG_WIDTH{1'b0}};
             product_valid  <= 1'b0;
             product_primed <= 1'b0;
-            product_tag    <= {TAG_WIDTH{1'b0}};
             pair_valid     <= 1'b0;
             pair_primed    <= 1'b0;
-            pair_tag       <= {TAG_WIDTH{1'b0}};
         end else begin
             presum_valid   <= history_valid;
             presum_primed  <= history_primed;
-            presum_tag     <= history_tag;
             product_valid  <= presum_valid;
             product_primed <= presum_primed;
-            product_tag    <= presum_tag;
             pair_valid     <= product_valid;
             pair_primed    <= product_primed;
-            pair_tag       <= product_tag;
+        end
+    end
+
+    // STAGE CLOCKS
+    // Each stage group is clocked only when the stage ahead of it holds a set.
+    wire history_clk;
+    wire presum_clk;
+    wire product_clk;
+    wire pair_clk;
+    wire output_clk;
+
+    clock_gate u_history_gate (
+        .clk         (channel_clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (history_clk)
+    );
+
+    clock_gate u_presum_gate (
+        .clk         (channel_clk),
+        .enable      (history_valid),
+        .test_enable (scan_en),
+        .gated_clk   (presum_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (channel_clk),
+        .enable      (presum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_pair_gate (
+        .clk         (channel_clk),
+        .enable      (product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
+    );
+
+    clock_gate u_output_gate (
+        .clk         (channel_clk),
+        .enable      (pair_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    // HISTORY
+    // Sample x[n-i] sits at bits [12*i+11:12*i].
+    reg [12*TAPS-1:0]   history;
+    reg [TAG_WIDTH-1:0] history_tag;
+
+    always @(posedge history_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            history     <= {12*TAPS{1'b0}};
+            history_tag <= {TAG_WIDTH{1'b0}};
+        end else begin
+            history     <= {history[12*TAPS-13:0], in_sample};
+            history_tag <= in_tag;
+        end
+    end
+
+    // STAGE TAGS
+    reg [TAG_WIDTH-1:0] presum_tag;
+    reg [TAG_WIDTH-1:0] product_tag;
+    reg [TAG_WIDTH-1:0] pair_tag;
+
+    always @(posedge presum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            presum_tag <= {TAG_WIDTH{1'b0}};
+        end else begin
+            presum_tag <= history_tag;
+        end
+    end
+
+    always @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_tag <= {TAG_WIDTH{1'b0}};
+        end else begin
+            product_tag <= presum_tag;
+        end
+    end
+
+    always @(posedge pair_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_tag <= {TAG_WIDTH{1'b0}};
+        end else begin
+            pair_tag <= product_tag;
         end
     end
 
@@ -106,12 +175,18 @@ module matched_filter #(
                 assign presum_next = {1'b0, near_sample} + {1'b0, far_sample};
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge presum_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    presum  <= 13'd0;
+                    presum <= 13'd0;
+                end else begin
+                    presum <= presum_next;
+                end
+            end
+
+            always @(posedge product_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     product <= 24'd0;
                 end else begin
-                    presum  <= presum_next;
                     product <= $signed({1'b0, presum}) * $signed(coeff[10*j+9:10*j]);
                 end
             end
@@ -135,7 +210,7 @@ module matched_filter #(
                 assign pair_next = {product_bus[48*i+23], product_bus[48*i+23:48*i]};
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge pair_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     pair <= 25'd0;
                 end else begin
@@ -166,13 +241,19 @@ module matched_filter #(
         if (!rst_n) begin
             out_valid  <= 1'b0;
             out_primed <= 1'b0;
-            out_data   <= 16'd0;
-            out_tag    <= {TAG_WIDTH{1'b0}};
         end else begin
             out_valid  <= pair_valid;
             out_primed <= pair_primed;
-            out_data   <= saturated;
-            out_tag    <= pair_tag;
+        end
+    end
+
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data <= 16'd0;
+            out_tag  <= {TAG_WIDTH{1'b0}};
+        end else begin
+            out_data <= saturated;
+            out_tag  <= pair_tag;
         end
     end
 

@@ -4,6 +4,7 @@ module mbist_collar #(
 ) (
     input          clk,
     input          rst_n,
+    input          scan_en,
     input          clear,
     input          compare,
     input          expect_bit,
@@ -16,12 +17,22 @@ module mbist_collar #(
     // CHECK STAGE
     // The macro output arrives late in the cycle, so it is registered as it is and
     // compared one cycle later. Results settle two cycles after compare.
+    // The data register is clocked only in the cycles whose read is compared, so it
+    // stays still while the engine or queue reads the macro in operation.
     reg [W-1:0] dout_q;
     reg         compare_q;
     reg         expect_q;
     reg [8:0]   addr_q;
+    wire        dout_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_dout_gate (
+        .clk         (clk),
+        .enable      (compare),
+        .test_enable (scan_en),
+        .gated_clk   (dout_clk)
+    );
+
+    always @(posedge dout_clk or negedge rst_n) begin
         if (!rst_n) begin
             dout_q <= {W{1'b0}};
         end else begin

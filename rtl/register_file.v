@@ -221,19 +221,28 @@ module register_file #(
     end
 
     // COUNTERS
-    // A clear in the same cycle as an event wins.
+    // A clear in the same cycle as an event wins. Each counter is clocked only on its
+    // event or a clear.
     assign counter_event = {ev_overflow, ev_evict, ev_drop, ev_record, ev_skipped, ev_processed};
 
     generate
         for (index = 0; index < 16; index = index + 1) begin : g_counter
             reg [31:0] count;
+            wire       count_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (counter_clear || counter_event[index]),
+                .test_enable (scan_en),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 32'd0;
                 end else if (counter_clear) begin
                     count <= 32'd0;
-                end else if (counter_event[index]) begin
+                end else begin
                     count <= count + 32'd1;
                 end
             end
@@ -258,9 +267,20 @@ module register_file #(
             reg  [31:0]          read_sample;
             integer              tap;
 
+            wire                 channel_clk;
+
             assign write_channel = write_valid && (write_addr[6:4] == index + 1);
 
-            always @(posedge cfg_clk or negedge rst_n) begin
+            // Each channel's registers sit in its own strip, so they get a gate of their own
+            // and a compact branch of the clock tree.
+            clock_gate u_channel_gate (
+                .clk         (clk),
+                .enable      (write_channel),
+                .test_enable (scan_en),
+                .gated_clk   (channel_clk)
+            );
+
+            always @(posedge channel_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     low <= 15'd100;
                     high <= 15'd4000;

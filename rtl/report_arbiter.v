@@ -2,6 +2,7 @@
 module report_arbiter (
     input          clk,
     input          rst_n,
+    input          scan_en,
     input  [2:0]   rec_valid,
     input  [191:0] rec_data,
     output [2:0]   ev_drop,
@@ -18,14 +19,14 @@ module report_arbiter (
     // A record that arrives while its FIFO holds four is dropped, even when the
     // arbiter frees a slot in the same cycle.
     genvar n;
+    genvar entry;
     generate
         for (n = 0; n < 3; n = n + 1) begin : g_fifo
-            reg [255:0] slot;
-            reg [1:0]   wr_ptr;
-            reg [1:0]   rd_ptr;
-            reg [2:0]   count;
-            reg         drop;
-            integer     entry;
+            wire [255:0] slot;
+            reg  [1:0]   wr_ptr;
+            reg  [1:0]   rd_ptr;
+            reg  [2:0]   count;
+            reg          drop;
 
             wire accept = rec_valid[n] && !count[2];
 
@@ -33,20 +34,32 @@ module report_arbiter (
             assign head[64 * n +: 64] = slot[64 * rd_ptr +: 64];
             assign ev_drop[n]         = drop;
 
-            // Constant selects only, because the netlist Yosys writes for a
-            // variable select on the left side is evaluated wrongly by Verilator.
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    slot <= 256'd0;
-                end else if (accept) begin
-                    for (entry = 0; entry < 4; entry = entry + 1) begin
-                        if (wr_ptr == entry[1:0]) begin
-                            slot[64 * entry +: 64] <= rec_data[64 * n +: 64];
-                        end
+            // SLOTS
+            // Each slot has its own clock gate, so that a record clocks only the slot
+            // that it is written to.
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_slot
+                wire       slot_clk;
+                reg [63:0] record;
+
+                clock_gate u_slot_gate (
+                    .clk         (clk),
+                    .enable      (accept && (wr_ptr == entry)),
+                    .test_enable (scan_en),
+                    .gated_clk   (slot_clk)
+                );
+
+                always @(posedge slot_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        record <= 64'd0;
+                    end else begin
+                        record <= rec_data[64 * n +: 64];
                     end
                 end
+
+                assign slot[64 * entry +: 64] = record;
             end
 
+            // POINTERS AND COUNT
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     wr_ptr <= 2'd0;

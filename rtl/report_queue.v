@@ -3,6 +3,7 @@ module report_queue (
     input         clk,
     input         rst_n,
     input         bist_rst_n,            // chip reset alone: the core hold covers BIST runs
+    input         scan_en,
     input         push,
     input  [63:0] push_data,
     output        full,
@@ -52,15 +53,30 @@ module report_queue (
     assign out_data  = head_data;
 
     // WRITE REGISTER AND POINTERS
+    wire write_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
-            write_data  <= 64'd0;
         end else if (accept) begin
             write_valid <= 1'b1;
-            write_data  <= push_data;
         end else if (write) begin
             write_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_data <= 64'd0;
+        end else begin
+            write_data <= push_data;
         end
     end
 
@@ -137,14 +153,9 @@ module report_queue (
 
     // READ PATH
     // The bank output arrives 6.48 ns after the clock at the slow corner, so it is
-    // registered with no enable or select in front.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= 64'd0;
-        end else begin
-            read_data <= {dout_hi, dout_lo};
-        end
-    end
+    // registered with no enable or select in front. Its register is clocked only
+    // while the output holds a read.
+    wire read_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,16 +167,46 @@ module report_queue (
         end
     end
 
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= 64'd0;
+        end else begin
+            read_data <= {dout_hi, dout_lo};
+        end
+    end
+
     // HEAD RECORD
+    wire head_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
-            head_data  <= 64'd0;
         end else if (read_valid) begin
             head_valid <= 1'b1;
-            head_data  <= read_data;
         end else if (take) begin
             head_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_data <= 64'd0;
+        end else begin
+            head_data <= read_data;
         end
     end
 
@@ -175,6 +216,7 @@ module report_queue (
     mbist_collar #(.W(32)) u_collar_lo (
         .clk          (clk),
         .rst_n        (bist_rst_n),
+        .scan_en      (scan_en),
         .clear        (bist_clear),
         .compare      (bist_compare),
         .expect_bit   (bist_expect),
@@ -187,6 +229,7 @@ module report_queue (
     mbist_collar #(.W(32)) u_collar_hi (
         .clk          (clk),
         .rst_n        (bist_rst_n),
+        .scan_en      (scan_en),
         .clear        (bist_clear),
         .compare      (bist_compare),
         .expect_bit   (bist_expect),

@@ -188,6 +188,38 @@ proc delay_pin_to {pin_name target cell} {
   return $stages
 }
 
+# DELAY BEHIND A CLOCK GATE
+# Buffers go in right after the gate's output, ahead of its whole subtree, until the mean
+# late arrival of the branch's registers reaches the target. Behind the gate they stop
+# with the branch, where buffers ahead of its CLK pin would toggle every cycle.
+proc delay_branch_to {inst_name sinks target cell} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set stages 0
+  set stage_delay 0
+  while {$stages < 40} {
+    set arrival [mean_late_arrival $sinks]
+    if {$target - $arrival < max(0.05, 0.5 * $stage_delay)} {
+      break
+    }
+    set loads {}
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [iterm_name $iterm]
+      }
+    }
+    incr ::clock_delay_count
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+      -location $location -buffer_name clkdelay_$::clock_delay_count \
+      -net_name clkdelay_net_$::clock_delay_count
+    incr stages
+    set stage_delay [expr {[mean_late_arrival $sinks] - $arrival}]
+  }
+  return $stages
+}
+
 # BANK CLOCK PINS
 # Each bank's clock pins hang on the leaf net of the register tree nearest to its A_CLK
 # pin that has room for one more load under the fanout limit of 8. A buffer beside the
@@ -450,15 +482,47 @@ proc move_hold_cells_to_sinks {snapshot} {
   return $moved
 }
 
+# SHIFT HOLD ON THE SCAN INPUTS
+# Shift also times each scan flop's functional D pin, on the same clocks and with the same
+# delays as capture, whose session repairs it. A shift repair that saw those pins put delay
+# cells on functional paths, so the shift sessions leave them out and their cells go on
+# the scan-in pins alone.
+proc leave_out_functional_hold {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin "[$inst getName]/D"]
+    }
+  }
+  set_false_path -hold -to $pins
+  return [llength $pins]
+}
+
+# Hold cells of a test mode session carry the mode in their names, so that the final
+# database tells which session added each.
+proc label_hold_cells {snapshot mode} {
+  set labelled 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && ![string match hold_* $name] && ![dict exists $snapshot $name]} {
+      $inst rename hold_${mode}_[string range $name 4 end]
+      incr labelled
+    }
+  }
+  return $labelled
+}
+
 # TEST CLOCK MUXES
 # In shift and capture every clock mux passes clk from its A1 pin, which the tree builder
 # treats as an early sink near the root, so the registers behind the mux were clocked
-# 1.5 ns ahead of the register tree and missed hold into it. The functional timing here
-# gives the mux's own subtree delay (A0 to the registers), and buffers go in front of A1
-# until A1's arrival plus that delay reaches the register tree's mean arrival.
+# 1.5 ns ahead of the register tree and missed hold into it. The test branch is gated by
+# test_mode, which this session holds low, so the muxes are balanced with test_mode held
+# high: buffers go in front of A1 until the registers behind the mux reach the register
+# tree's mean arrival.
 proc balance_test_clock_muxes {target cell} {
   set block [ord::get_db_block]
   set lines {}
+  set_case_analysis 1 [get_ports test_mode]
   foreach inst [$block getInsts] {
     if {![string match *_mux.u_cell [$inst getName]]} {
       continue
@@ -468,18 +532,16 @@ proc balance_test_clock_muxes {target cell} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set functional [get_property [sta::find_pin $name/A0] arrival_max_rise]
-    set subtree [expr {[mean_late_arrival $sinks] - $functional}]
-    set test_pin [sta::find_pin $name/A1]
-    set arrival [get_property $test_pin arrival_max_rise]
-    set offset [expr {$target - ($arrival + $subtree)}]
+    set arrival [get_property [sta::find_pin $name/A1] arrival_max_rise]
+    set offset [expr {$target - [mean_late_arrival $sinks]}]
     set stages 0
     if {$offset > 0.05} {
       set stages [delay_pin_to $name/A1 [expr {$arrival + $offset}] $cell]
     }
-    lappend lines [format "%s, %d sinks, subtree %.3f ns, A1 at %.3f ns, %.3f ns early, %d delay stages" \
-      $name [llength $sinks] $subtree $arrival $offset $stages]
+    lappend lines [format "%s, %d sinks, A1 at %.3f ns, %.3f ns early, %d delay stages" \
+      $name [llength $sinks] $arrival $offset $stages]
   }
+  set_case_analysis 0 [get_ports test_mode]
   return $lines
 }
 

@@ -31,6 +31,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES AMONG THEIR REGISTERS
+# The placer draws a clock gate toward the driver of its enable, up to 900 um from the
+# registers that it clocks, and the branch behind it was then a nanosecond later than the
+# rest of the tree. Each gate goes to the median location of its loads before the tree is
+# built.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [median $xs] [median $ys]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "cts: $gates_moved clock gates moved among their loads"
+
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
 # Repeaters every 150 um keep the tree's nets short enough that their routed delay stays
@@ -64,14 +96,28 @@ set ::clock_tree_built 1
 setup_timing
 estimate_parasitics -placement
 
+# CLOCK SLEW
+# The typical corner's limit of 150 ps is about 0.25 ns at the slow corner, at which this
+# session times. Every tree net over it, gated branches included, gets buffers. They come
+# ahead of the branch balancing, which then sees their delay, and once more after it for
+# the nets of the delay stages and the bank clocks.
+foreach line [buffer_clock_groups [slow_clock_groups 0.25 $trunk_pattern] sg13g2_buf_8] {
+  puts "cts: slow clock net $line"
+}
+estimate_parasitics -placement
+
 # GATED AND FREE BRANCHES
 # The tree builder balances the branches behind the clock gates against the free register
 # tree only coarsely. Each branch whose registers arrive early on average gets buffers
-# ahead of its gate, or ahead of the register tree's root, up to the latest branch.
+# behind its gate, or ahead of the register tree's root, up to the latest branch. The gate
+# of the test clock branch drives the clock muxes alone and is balanced with them below.
 set branches {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    dict set branches [$inst getName]/CLK [register_clock_pins [output_net $inst]]
+    set sinks [register_clock_pins [output_net $inst]]
+    if {[llength $sinks] > 0} {
+      dict set branches [$inst getName]/CLK $sinks
+    }
   }
 }
 set register_root [net_driver [$block findNet core_clk_regs]]
@@ -85,8 +131,12 @@ dict for {pin sinks} $branches {
 }
 dict for {pin sinks} $branches {
   set offset [expr {$latest - [dict get $branch_arrival $pin]}]
-  set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $offset}]
-  set stages [delay_pin_to $pin $target sg13g2_buf_4]
+  if {$pin eq $register_root_pin} {
+    set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $offset}]
+    set stages [delay_pin_to $pin $target sg13g2_buf_4]
+  } else {
+    set stages [delay_branch_to [file dirname $pin] $sinks $latest sg13g2_buf_4]
+  }
   puts [format "cts: branch %s, %d sinks, %.3f ns early, %d delay stages" \
     $pin [llength $sinks] $offset $stages]
 }
@@ -100,10 +150,6 @@ foreach line [attach_bank_clocks core_clk_regs $banks sg13g2_buf_8] {
   puts "cts: bank clock [join $line {, }] um"
 }
 estimate_parasitics -placement
-
-# CLOCK SLEW
-# The typical corner's limit of 150 ps is about 0.25 ns at the slow corner, at which this
-# session times. Every tree net over it, gated branches included, gets buffers.
 foreach line [buffer_clock_groups [slow_clock_groups 0.25 $trunk_pattern] sg13g2_buf_8] {
   puts "cts: slow clock net $line"
 }

@@ -231,6 +231,9 @@ if {$step eq "clock"} {
 # at the fast corner with a margin of 0.03).
 set hold_margin 0.08
 if {$step eq "hold"} {
+  if {$mode eq "shift"} {
+    record "shift: [leave_out_functional_hold] functional D pins left to the capture session"
+  }
   load_parasitics
   record [timing_line "$mode before"]
   set snapshot [placement_snapshot]
@@ -250,6 +253,7 @@ if {$step eq "hold"} {
     incr added [expr {[llength [$block getInsts]] - $cells_second}]
     legalize_changed $settled 0.6
   }
+  label_hold_cells $snapshot $mode
   save_changed $snapshot
   load_parasitics
   record "[timing_line "$mode after"], $added hold cells"

@@ -16,6 +16,9 @@ set_max_transition 1.0 [current_design]
 # The clock tree stage repairs func. Shift and capture clock every domain from clk
 # through the test muxes, so each gets its own session at both corners, and only new
 # cells move.
+if {$mode eq "shift"} {
+  puts "hold: [leave_out_functional_hold] functional D pins left to the capture session"
+}
 estimate_parasitics -placement
 set before [sta::worst_slack_cmd min]
 set snapshot [placement_snapshot]
@@ -23,6 +26,7 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05 -verbose
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 set moved [move_hold_cells_to_sinks $snapshot]
+label_hold_cells $snapshot $mode
 lock_unchanged $snapshot
 detailed_placement
 unlock

@@ -51,30 +51,41 @@ module clock_gen (
     );
 
     // TEST MODE SELECTS CLK
+    // The test branch is stopped in operation, so that the delay stages that balance it
+    // against the register tree do not toggle while the muxes pass the functional clocks.
+    wire test_clk;
+
+    clock_gate u_test_gate (
+        .clk         (clk),
+        .enable      (test_mode),
+        .test_enable (1'b0),
+        .gated_clk   (test_clk)
+    );
+
     clock_mux u_half_mux (
         .clk_func (half_buffered),
-        .clk_test (clk),
+        .clk_test (test_clk),
         .select   (test_mode),
         .clk_out  (rpt_clk)
     );
 
     clock_mux u_half_q_mux (
         .clk_func (half_q_buffered),
-        .clk_test (clk),
+        .clk_test (test_clk),
         .select   (test_mode),
         .clk_out  (clk_half_q)
     );
 
     clock_mux u_adc_mux (
         .clk_func (adc_clk),
-        .clk_test (clk),
+        .clk_test (test_clk),
         .select   (test_mode),
         .clk_out  (adc_clk_tree)
     );
 
     clock_mux u_spi_mux (
         .clk_func (spi_sck),
-        .clk_test (clk),
+        .clk_test (test_clk),
         .select   (test_mode),
         .clk_out  (spi_sck_tree)
     );

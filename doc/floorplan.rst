@@ -187,6 +187,81 @@ flops each before the tree exists, so their whole clock power enters one rail. M
 100 um from them the drop stays under 0.8%. The limit is 1.6% at the peak workload's own power and
 is judged at sign-off on the routed design.
 
+Spare cells
+-----------
+
+A metal-only ECO after tapeout takes its gates from spare cells that are already in the base
+layers. Placement adds them in groups after global placement and the scan stitch, ahead of the
+repairs, and legalizes them with the rest.
+
+* The core is divided into a grid of 12 x 12 cells of 185.0 x 184.6 um. Every grid cell with
+  room for a group gets one, at the free place nearest its centre, with the group's centre
+  inside the cell. A free place is on a row and clear of every hard blockage, so no group stands
+  over a bank, in a halo, in a back-to-back gap or in the keep-out. The channels between the
+  banks carry only a soft blockage and may hold a group.
+* The rule gives 106 groups, and every point of the logic rows lies within 131 um of a group's
+  centre after legalization. The floorplan check holds this to 150 um.
+* A group has 13 cells on three rows, 20.6 um wide: one each of ``sg13g2_nand2_1``,
+  ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1``, ``mux2_1`` and ``buf_1``, two
+  ``sg13g2_sdfrbp_1`` flops, and four tie cells.
+* Each flop has a tielo of its own on all five inputs (``D``, ``SCD``, ``SCE``, ``CLK``,
+  ``RESET_B``), so it is held in reset with its clock low. The NAND2, NOR2, AND2 and OR2
+  inputs share a tiehi, and the INV, MUX2 and buffer inputs a tielo, so no tie cell drives more
+  than 8 pins (the Liberty fanout limit) and every group has both constants. Outputs are left
+  open.
+* The gates and the tie cells are ``dont_touch``. The flops are not, because the tree builder
+  stops on a ``dont_touch`` flop (ODB-0370). A spare flop is on no timed path, since its clock
+  and data pins are constant and its outputs are open, so ``repair_design``, ``repair_timing``
+  and the hold repair of the later stages never reach it, and the clock tree builder never sees
+  its clock pin. No stage of the flow runs ``remove_buffers``. The ECO stage legalizes with the
+  unchanged cells locked, so a spare is never on its list of changed cells.
+* The spares are created after the chains are stitched, so no spare flop is on a chain, and the
+  four chains keep 2001, 2001, 2000 and 2000 flops.
+
+The cost below is from ``reports/spare_cells.txt`` of ``make place`` on the release 1.1 RTL
+(commit f25cd04) with these placement scripts. Leakage is the sum of each cell's
+``cell_leakage_power`` in the typical Liberty (1.20 V, 25 C).
+
+====================  ======  ==========  ============
+cell                  count   area (um2)  leakage (nW)
+====================  ======  ==========  ============
+``sg13g2_nand2_1``    106     769         8.6
+``sg13g2_nor2_1``     106     769         8.8
+``sg13g2_and2_1``     106     962         14.6
+``sg13g2_or2_1``      106     962         12.2
+``sg13g2_inv_1``      106     577         6.7
+``sg13g2_mux2_1``     106     1,923       26.1
+``sg13g2_buf_1``      106     769         11.7
+``sg13g2_sdfrbp_1``   212     14,617      174.9
+``sg13g2_tielo``      318     2,308       18.4
+``sg13g2_tiehi``      106     769         6.2
+total                 1,378   24,426      288.1
+====================  ======  ==========  ============
+
+The spares take 2.5% of the placed standard-cell area (0.983 mm2) and add 0.5 points of
+utilization, which the placed figure of 50.7% already contains.
+
+A metal-only ECO
+~~~~~~~~~~~~~~~~
+
+Spares are named ``spare_<column>_<row>_<kind>``, with the grid cell counted from the core's
+south-west corner and the kinds ``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``mux2``,
+``buf``, ``flop0``, ``flop1``, ``tie_flop0``, ``tie_flop1``, ``tie_high`` and ``tie_low``. An
+ECO finds them by query (for example ``get_cells spare_*_mux2``) and takes the group nearest the
+logic it changes. On the final database it then runs:
+
+#. ``global_route -start_incremental``.
+#. For each spare that it uses, ``dont_touch`` is cleared (odb refuses to change the pins of
+   a ``dont_touch`` cell), the inputs move from the tie net to the patch's nets, and the
+   output joins the net that it drives.
+#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed.
+#. ``global_route -end_incremental`` and ``detailed_route``, then fill and the GDS as in the
+   main flow.
+
+No cell is added or moved, so the base layers stay as taped out. A spare flop's clock pin goes
+onto a leaf net of the clock tree, whose load and skew then change and are timed again at
+sign-off. The ECO script itself is not written yet.
+
 Checks
 ------
 
@@ -194,11 +269,16 @@ Checks
   (``make floorplan_check``): utilization, the keep-out and its blockages, signal wires in
   the keep-out and above Metal5 once routed, pad sides and the corner distance, bank
   orientation, grid, halo and back-to-back gaps, the four scan chains traced from pad to
-  pad, and the top routing layer. At placement the utilization must lie within 3 points
-  of 50%, because the clock tree and the hold cells add about 2 points and 3 points are
-  0.14 mm2, a sixth of the predicted cell area. ``make floorplan_check_bad`` moves a bank
-  into the keep-out and mirrors another, and expects the check to reject the copy for
-  both reasons.
+  pad, the spare groups, and the top routing layer. At placement the utilization must lie
+  within 3 points of 50%, because the clock tree and the hold cells add about 2 points and
+  3 points are 0.14 mm2, a sixth of the predicted cell area. The spare groups are checked
+  for their count, their place in the grid, reach on sample points 10 um apart over the
+  free rows, the keep-out and the halos, tied inputs and open outputs, ``dont_touch``, and
+  no spare flop on a chain. ``make floorplan_check_bad`` moves a bank into the keep-out
+  and mirrors another, and expects the check to reject the copy for both reasons. It also
+  removes the spare group nearest the core's centre and moves another into the keep-out,
+  and expects the check to reject that copy for the missing group, the points left out of
+  reach and the spares in the keep-out.
 * ``make bank_pair_drc`` runs the kit's DRC deck on two 512x64 banks back to back at
   ``BANK_GAP`` and fails on any marker that the pair adds over two lone banks, and
   ``make bank_pair_drc_touching`` expects the touching pair to fail. Each takes about ten

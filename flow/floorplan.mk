@@ -37,8 +37,9 @@ floorplan_check: $(BUILD)/4_place.odb | $(REPORTS)
 	$(OPENROAD_PYTHON) tests/floorplan_check.py $< > $(REPORTS)/floorplan_check.txt 2>&1; \
 	  status=$$?; grep -v ORD-0039 $(REPORTS)/floorplan_check.txt; exit $$status
 
-# The check must reject a copy with a bank in the keep-out and another one mirrored, and
-# for those reasons.
+# The check must reject a copy with a bank in the keep-out and another one mirrored, and a
+# copy with one spare group removed and another moved into the keep-out, and for those
+# reasons.
 floorplan_check_bad: $(BUILD)/4_place.odb | $(REPORTS)
 	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_macro.py $< $(BUILD)/4_place_bad_macro.odb
 	! $(OPENROAD_PYTHON) tests/floorplan_check.py $(BUILD)/4_place_bad_macro.odb \
@@ -46,7 +47,14 @@ floorplan_check_bad: $(BUILD)/4_place.odb | $(REPORTS)
 	grep -q "FAIL  keep-out holds 1 instances, e.g. .*u_ch0.u_way1.u_macro" $(REPORTS)/floorplan_check_bad.txt
 	grep -q "FAIL  bank u_ch1.u_way0 is R0, planned MX" $(REPORTS)/floorplan_check_bad.txt
 	grep -q "FAIL  banks u_ch0.u_way2 and u_ch1.u_way0, .* not back to back" $(REPORTS)/floorplan_check_bad.txt
-	@echo "floorplan check rejected the bad copy as expected"
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_spare.py $< $(BUILD)/4_place_bad_spare.odb
+	! $(OPENROAD_PYTHON) tests/floorplan_check.py $(BUILD)/4_place_bad_spare.odb \
+	  > $(REPORTS)/floorplan_check_bad_spare.txt 2>&1
+	grep -q "FAIL  [0-9]* spare groups, planned [0-9]*" $(REPORTS)/floorplan_check_bad_spare.txt
+	grep -q "FAIL  [0-9]* of [0-9]* points of the logic rows lie over 150 um from a spare group" \
+	  $(REPORTS)/floorplan_check_bad_spare.txt
+	grep -q "FAIL  spare cell spare_[0-9]*_[0-9]*_[a-z0-9_]* in the keep-out" $(REPORTS)/floorplan_check_bad_spare.txt
+	@echo "floorplan check rejected the bad copies as expected"
 
 # BANK PAIR DRC
 # Two mirrored 512x64 banks at the floorplan's gap through the kit's deck, about ten minutes

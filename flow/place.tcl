@@ -118,6 +118,234 @@ set chains [lmap members [balance_chains $units $scan_chain_count] {order_chain 
 unstitch_chains $flops
 stitch_chains $chains $::env(BUILD)/reports/scan_chains.txt
 
+# SPARE CELLS
+# Gates and flops for a metal-only ECO stand in groups over the logic rows. The core is cut
+# into a grid of 12 x 12 cells, and every grid cell with room for a group gets one, at the
+# free place nearest its centre, with the group's centre inside the cell. Free means on a
+# row and clear of every hard blockage, which leaves out the banks, their halos, the
+# back-to-back gaps and the keep-out. They are made after the scan stitch, so that no spare
+# flop joins a chain.
+set spare_grid 12
+set spare_masters [dict create \
+  nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 \
+  inv sg13g2_inv_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_1 \
+  flop0 sg13g2_sdfrbp_1 flop1 sg13g2_sdfrbp_1 \
+  tie_flop0 sg13g2_tielo tie_flop1 sg13g2_tielo tie_high sg13g2_tiehi tie_low sg13g2_tielo]
+set spare_lines {
+  {flop0 tie_flop0}
+  {flop1 tie_flop1}
+  {nand2 nor2 and2 or2 inv mux2 buf tie_high tie_low}
+}
+
+# Each flop has a tielo of its own on all five inputs, so it sits in reset with its clock
+# held low and stays off the clock tree. The gates' 13 inputs share a tiehi and a tielo,
+# at most 8 loads each (the Liberty fanout limit), so an ECO finds both constants in every
+# group.
+set spare_ties {
+  tie_flop0 {flop0}
+  tie_flop1 {flop1}
+  tie_high {nand2 nor2 and2 or2}
+  tie_low {inv mux2 buf}
+}
+
+proc cut_spans {spans x0 x1} {
+  set kept {}
+  foreach span $spans {
+    lassign $span a b
+    if {$x1 <= $a || $x0 >= $b} {
+      lappend kept $span
+      continue
+    }
+    if {$a < $x0} {
+      lappend kept [list $a $x0]
+    }
+    if {$x1 < $b} {
+      lappend kept [list $x1 $b]
+    }
+  }
+  return $kept
+}
+
+proc common_spans {first second} {
+  set common {}
+  foreach a $first {
+    foreach b $second {
+      set x0 [expr {max([lindex $a 0], [lindex $b 0])}]
+      set x1 [expr {min([lindex $a 1], [lindex $b 1])}]
+      if {$x1 > $x0} {
+        lappend common [list $x0 $x1]
+      }
+    }
+  }
+  return $common
+}
+
+# Free spans at each row height
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_blockages [$blockage getBBox]
+  }
+}
+set free_spans [dict create]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach blockage $hard_blockages {
+    if {[$blockage yMin] < [$box yMax] && [$blockage yMax] > [$box yMin]} {
+      set spans [cut_spans $spans [$blockage xMin] [$blockage xMax]]
+    }
+  }
+  dict lappend free_spans [$box yMin] {*}$spans
+  dict set row_orient [$box yMin] [$row getOrient]
+}
+
+# Places where a whole group fits, as a row and a range of lower-left x on the site grid
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set group_width 0
+foreach line $spare_lines {
+  set width 0
+  foreach kind $line {
+    incr width [[[ord::get_db] findMaster [dict get $spare_masters $kind]] getWidth]
+  }
+  set group_width [expr {max($group_width, $width)}]
+}
+set group_height [expr {[llength $spare_lines] * $row_height}]
+set places {}
+dict for {y spans} $free_spans {
+  for {set line 1} {$line < [llength $spare_lines]} {incr line} {
+    set above [expr {$y + $line * $row_height}]
+    if {[dict exists $free_spans $above]} {
+      set spans [common_spans $spans [dict get $free_spans $above]]
+    } else {
+      set spans {}
+    }
+  }
+  foreach span $spans {
+    lassign $span x0 x1
+    set low [expr {($x0 + $site_width - 1) / $site_width * $site_width}]
+    set high [expr {($x1 - $group_width) / $site_width * $site_width}]
+    if {$low <= $high} {
+      lappend places [list $y $low $high]
+    }
+  }
+}
+
+# One group for each grid cell
+set pitch_x [expr {double([$core dx]) / $spare_grid}]
+set pitch_y [expr {double([$core dy]) / $spare_grid}]
+set groups {}
+for {set column 0} {$column < $spare_grid} {incr column} {
+  for {set grid_row 0} {$grid_row < $spare_grid} {incr grid_row} {
+    set centre_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
+    set centre_y [expr {[$core yMin] + ($grid_row + 0.5) * $pitch_y}]
+    set nearest {}
+    foreach place $places {
+      lassign $place y low high
+      set x [expr {round(($centre_x - $group_width / 2.0) / $site_width) * $site_width}]
+      set x [expr {min($high, max($low, $x))}]
+      set dx [expr {$x + $group_width / 2.0 - $centre_x}]
+      set dy [expr {$y + $group_height / 2.0 - $centre_y}]
+      if {abs($dx) > $pitch_x / 2 || abs($dy) > $pitch_y / 2} {
+        continue
+      }
+      set distance [expr {hypot($dx, $dy)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+    if {$nearest ne ""} {
+      lappend groups [list $column $grid_row {*}[lrange $nearest 1 2]]
+    }
+  }
+}
+
+foreach group $groups {
+  lassign $group column grid_row x y
+  set prefix spare_${column}_${grid_row}
+  set line_y $y
+  foreach line $spare_lines {
+    set cell_x $x
+    foreach kind $line {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $spare_masters $kind]] ${prefix}_$kind]
+      $inst setOrient [dict get $row_orient $line_y]
+      $inst setLocation $cell_x $line_y
+      $inst setPlacementStatus PLACED
+      incr cell_x [[$inst getMaster] getWidth]
+    }
+    incr line_y $row_height
+  }
+  dict for {tie kinds} $spare_ties {
+    set net [odb::dbNet_create $block ${prefix}_${tie}_net]
+    foreach iterm [[$block findInst ${prefix}_$tie] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach kind $kinds {
+      foreach iterm [[$block findInst ${prefix}_$kind] getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        }
+      }
+    }
+  }
+}
+
+# The supply pins are joined first, because global_connect passes over a dont_touch cell
+# without a word. A dont_touch flop stops the tree builder (ODB-0370), so the flops stay
+# free. Their pins are on no timed path, which keeps every repair away from them.
+global_connect
+foreach group $groups {
+  lassign $group column grid_row
+  dict for {kind master} $spare_masters {
+    if {![string match flop* $kind]} {
+      [$block findInst spare_${column}_${grid_row}_$kind] setDoNotTouch 1
+    }
+  }
+}
+
+# SPARE REPORT
+# Leakage is each cell's cell_leakage_power in the typical Liberty.
+set file [open [lindex [dict get $liberty typ] 0]]
+set typical [read $file]
+close $file
+if {![regexp {leakage_power_unit : "1pW"} $typical]} {
+  error "typical Liberty does not give leakage in pW"
+}
+set spare_cells [dict create]
+foreach kind [dict keys $spare_masters] {
+  dict incr spare_cells [dict get $spare_masters $kind] [llength $groups]
+}
+set file [open $::env(BUILD)/reports/spare_cells.txt w]
+puts $file [format "rule: a %d x %d grid over the core (%.2f x %.2f um cells), one group in every cell with room for one, at the free place nearest the cell's centre" \
+  $spare_grid $spare_grid [expr {$pitch_x / [$block getDbUnitsPerMicron]}] [expr {$pitch_y / [$block getDbUnitsPerMicron]}]]
+puts $file "groups [llength $groups]"
+puts $file [format "%-18s %6s %12s %14s" cell count "area (um2)" "leakage (nW)"]
+set total_cells 0
+set total_area 0
+set total_leakage 0
+dict for {master count} $spare_cells {
+  set start [string first "cell ($master)" $typical]
+  if {$start < 0 || ![regexp -start $start {cell_leakage_power : ([0-9.eE+-]+);} $typical match power]} {
+    error "no leakage for $master in the typical Liberty"
+  }
+  set cell [[ord::get_db] findMaster $master]
+  set area [expr {$count * [ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]
+  set leakage [expr {$count * $power / 1000.0}]
+  puts $file [format "%-18s %6d %12.1f %14.2f" $master $count $area $leakage]
+  incr total_cells $count
+  set total_area [expr {$total_area + $area}]
+  set total_leakage [expr {$total_leakage + $leakage}]
+}
+puts $file [format "%-18s %6d %12.1f %14.2f" total $total_cells $total_area $total_leakage]
+close $file
+puts [format "place: %d spare groups, %d cells, %.0f um2, %.1f nW typical leakage" \
+  [llength $groups] $total_cells $total_area $total_leakage]
+
 # RESET TREES
 # Each reset net reaches over a thousand flops across a strip, and the repair's fanout
 # buffering made chains of small buffers up to eight deep with 1.5 ns edges, which missed

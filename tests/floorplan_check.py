@@ -19,6 +19,24 @@ SCAN_CHAINS = 4
 TOP_SIGNAL_LAYER = "Metal5"
 PAD_COUNT = {"west": 24, "east": 24, "north": 23, "south": 6}
 
+# Spare groups stand one in each cell of a 12 x 12 grid over the core that has room for
+# one. A group is placed as 20.6 x 11.3 um, and each legalization of the later stages may
+# spread it and move its centre a little out of its cell. Reach is measured on sample
+# points 10 um apart on the free rows.
+SPARE_GRID = 12
+SPARE_GROUPS = 106
+SPARE_REACH = 150.0
+SPARE_SLACK = 10.0
+SPARE_SPREAD = 60.0
+SAMPLE_PITCH = 10.0
+SPARE_KINDS = {
+    "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1",
+    "inv": "sg13g2_inv_1", "mux2": "sg13g2_mux2_1", "buf": "sg13g2_buf_1",
+    "flop0": "sg13g2_sdfrbp_1", "flop1": "sg13g2_sdfrbp_1",
+    "tie_flop0": "sg13g2_tielo", "tie_flop1": "sg13g2_tielo", "tie_high": "sg13g2_tiehi", "tie_low": "sg13g2_tielo",
+}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+
 BANK_ORIENTATION = {
     "u_ch0.u_way0": "MX", "u_ch0.u_way1": "MX", "u_ch0.u_way2": "R0",
     "u_ch1.u_way0": "MX", "u_ch1.u_way1": "MX", "u_ch1.u_way2": "R0",
@@ -342,7 +360,8 @@ def next_stage(net, end, depth=0):
     return found
 
 
-scan_flops = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")}
+scan_flops = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")
+              and not SPARE_NAME.match(plain(inst.getName()))}
 lengths = []
 on_chain = set()
 for chain in range(SCAN_CHAINS):
@@ -380,6 +399,116 @@ if len(lengths) == SCAN_CHAINS:
 off_chain = scan_flops - on_chain
 if off_chain:
     fail("%d scan flops on no chain, e.g. %s" % (len(off_chain), ", ".join(sorted(off_chain)[:5])))
+
+# SPARE CELLS
+groups = {}
+for inst in insts:
+    match = SPARE_NAME.match(plain(inst.getName()))
+    if match:
+        groups.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = inst
+
+pitch_x = core.dx() / SPARE_GRID
+pitch_y = core.dy() / SPARE_GRID
+centres = []
+wrong = []
+for (column, row), cells in sorted(groups.items()):
+    name = "spare_%d_%d" % (column, row)
+    kinds = {kind: inst.getMaster().getName() for kind, inst in cells.items()}
+    if kinds != SPARE_KINDS:
+        wrong.append("%s holds %s" % (name, ", ".join("%s %s" % item for item in sorted(kinds.items()))))
+        continue
+    boxes = [inst.getBBox() for inst in cells.values()]
+    x1 = min(box.xMin() for box in boxes)
+    y1 = min(box.yMin() for box in boxes)
+    x2 = max(box.xMax() for box in boxes)
+    y2 = max(box.yMax() for box in boxes)
+    x = (x1 + x2) / 2
+    y = (y1 + y2) / 2
+    centres.append((x, y))
+    slack = SPARE_SLACK * dbu
+    cell_x = core.xMin() + column * pitch_x
+    cell_y = core.yMin() + row * pitch_y
+    if not (cell_x - slack <= x <= cell_x + pitch_x + slack and cell_y - slack <= y <= cell_y + pitch_y + slack):
+        wrong.append("%s has its centre at (%.1f, %.1f), outside its grid cell" % (name, um(x), um(y)))
+    if um(max(x2 - x1, y2 - y1)) > SPARE_SPREAD:
+        wrong.append("%s spreads over %.1f x %.1f um" % (name, um(x2 - x1), um(y2 - y1)))
+for item in wrong:
+    fail("spare group " + item)
+if len(groups) == SPARE_GROUPS:
+    passed("%d spare groups of %d cells on the %d x %d grid" % (len(groups), len(SPARE_KINDS), SPARE_GRID, SPARE_GRID))
+else:
+    fail("%d spare groups, planned %d" % (len(groups), SPARE_GROUPS))
+
+# Sample points on the free rows: on a row and clear of every hard blockage.
+hard_blockages = [corners(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+row_spans = {}
+row_height = None
+for row in block.getRows():
+    box = row.getBBox()
+    row_spans.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+    row_height = box.dy()
+pitch = round(SAMPLE_PITCH * dbu)
+samples = []
+for y in range(core.yMin() + pitch // 2, core.yMax(), pitch):
+    spans = row_spans.get(core.yMin() + (y - core.yMin()) // row_height * row_height, [])
+    for x in range(core.xMin() + pitch // 2, core.xMax(), pitch):
+        if any(x1 <= x < x2 for x1, x2 in spans) and not any(
+                b[0] <= x < b[2] and b[1] <= y < b[3] for b in hard_blockages):
+            samples.append((x, y))
+reach = SPARE_REACH * dbu
+far = []
+worst = 0.0
+for x, y in samples:
+    distance = min([((x - gx) ** 2 + (y - gy) ** 2) ** 0.5 for gx, gy in centres] or [float("inf")])
+    worst = max(worst, distance)
+    if distance > reach:
+        far.append((x, y))
+if not samples:
+    fail("no sample point on the free rows")
+elif far:
+    fail("%d of %d points of the logic rows lie over %.0f um from a spare group, e.g. (%.1f, %.1f)" % (
+        len(far), len(samples), SPARE_REACH, um(far[0][0]), um(far[0][1])))
+else:
+    passed("every point of the logic rows within %.0f um of a spare group (worst %.1f um over %d points)" % (
+        SPARE_REACH, um(worst), len(samples)))
+
+# Place, ties and dont_touch
+problems = []
+for (column, row), cells in sorted(groups.items()):
+    name = "spare_%d_%d" % (column, row)
+    for kind, inst in sorted(cells.items()):
+        box = inst.getBBox()
+        if overlaps(box, monitor):
+            problems.append("%s_%s in the keep-out" % (name, kind))
+        for path, bank in banks.items():
+            bank_box = bank.getBBox()
+            if overlaps(box, (bank_box.xMin() - halo, bank_box.yMin() - halo, bank_box.xMax() + halo, bank_box.yMax() + halo)):
+                problems.append("%s_%s over bank %s or its halo" % (name, kind, path))
+        flop = kind.startswith("flop")
+        tie = kind.startswith("tie")
+        if not flop and not inst.isDoNotTouch():
+            problems.append("%s_%s is not dont_touch" % (name, kind))
+        if flop and inst.isDoNotTouch():
+            problems.append("%s_%s is dont_touch, which stops the tree builder" % (name, kind))
+        if flop and inst.getName() in on_chain:
+            problems.append("%s_%s is on a scan chain" % (name, kind))
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if iterm.isInputSignal():
+                drivers = [other.getInst().getMaster().getName() for other in (net.getITerms() if net else [])
+                           if other.isOutputSignal()]
+                if len(drivers) != 1 or drivers[0] not in ("sg13g2_tielo", "sg13g2_tiehi"):
+                    problems.append("%s_%s/%s is not tied" % (name, kind, pin))
+            elif not tie and net and any(other.isInputSignal() for other in net.getITerms()):
+                problems.append("%s_%s/%s drives a load" % (name, kind, pin))
+for item in problems:
+    fail("spare cell " + item)
+if groups and not problems:
+    passed("spare cells clear of the keep-out and the bank halos, inputs tied, outputs open, "
+           "flops free and on no chain, the rest dont_touch")
 
 # VERDICT
 if failures:

@@ -227,7 +227,8 @@ through against the third full pass's paths before the change.
      - Buffers in front of each bank's pin edge, placed before legalization, and the repair drives the
        long nets to them.
      - electrical check of closure pass p7 (``runs/closure.rst``): every bank pin's slew is met at every
-       corner. Open: 40 of these buffers drive 16 pins against Liberty's fanout limit of 8
+       corner. Since commit 7cf4084 each buffer takes at most 8 pins, and the closing run has no slew,
+       capacitance or fanout miss
    * - C8
      - high
      - The ECO runs in several sessions. Nets that the clock and hold sessions create have no wires or
@@ -236,8 +237,8 @@ through against the third full pass's paths before the change.
        that the ECO routed again, and its detailed route stops with DRT-0206.
      - The repair session makes those nets again so that its router knows them, and repairs antennas
        after its own detailed route. The last session only checks, with a stop on any unrouted signal net.
-     - ECO of closure pass p7: no signal net open, antenna check passed. Open: the ECO's detailed routes
-       re-route clock trunk nets and leave 9 of them open (routing check of p7)
+     - ECO of closure pass p7: no signal net open, antenna check passed. The trunk nets that p7 left open
+       are row C9; the closing run routes every net without an open or a marker
    * - C9
      - high
      - The ECO's detailed routes re-route clock trunk nets, which carry the ``clock_trunk`` rule, and leave
@@ -269,3 +270,73 @@ through against the third full pass's paths before the change.
        at their sinks.
      - probe 6 and closing run 2 in ``runs/closure.rst``: setup +0.040 ns, no slew, capacitance or fanout
        miss, hold +0.043 ns at the fast corner
+
+Review of the power changes
+---------------------------
+
+Release 1.1 drew 110.4 mW in the peak window against the 99 mW goal of release 1.2. Each finding below was
+worked through release 1.1's final database and window (``runs/power.rst``). "p1" and "p2" are the probes
+recorded there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - P1
+     - high
+     - Clock tree and registers draw 75 mW of 110.4 (leaf buffers 19.9, inner tree 17.3, registers 36.8), while
+       only 473 of 8,005 flops sit behind an enable gate.
+     - The breakdown by group, ``flow/power_breakdown.py`` on the sign-off's instance power, chooses the fixes
+       below.
+     - release 1.1 rebuilt from a clean clone of e0989cc: 110.43 mW, the same figure as the closing run
+   * - P2
+     - high
+     - A channel's data registers take a new value at most once in two cycles but are clocked in every cycle
+       (3 x 8.1 mW), as are the arbiter's record slots, the collars' data registers and the event counters.
+     - A clock gate per stage group, record slot, queue data group, collar, counter and channel configuration
+       block, enabled by the stage's valid bit or the register's own event. Each gate moves to the median of
+       its loads before the tree, and its balancing stages go behind it.
+     - bench 17 of 17, coverage and mutants (26 of 30, 16 of 20); p1: registers 36.6 to 18.2 mW and clock
+       tree 36.6 to 21.7 mW at the clock tree stage (estimates); p2: gated branches within 3.80 to 4.18 ns
+       at the slow corner. Open: p2's ECO timing and the release run's sign-off power
+   * - P3
+     - low
+     - The delay stages in front of each test clock mux's test input are driven by ``clk`` and toggle in
+       operation (31 stages, 0.16 mW).
+     - One clock gate enabled by ``test_mode`` feeds the four test inputs, and the muxes are balanced with
+       ``test_mode`` held high.
+     - p1: 11 stages, none toggling in the window; hold in shift and capture at p2's clock tree stage
+   * - P4
+     - medium
+     - The shift sessions put hold cells on functional paths: 492 of the ECO's 686 test mode cells drive
+       ``D`` pins or the logic ahead of them, because shift is repaired first and its ``D`` paths have the
+       same timing as capture's.
+     - Shift repairs leave every scan flop's ``D`` pin to the capture session, and test mode cells carry
+       their mode in their names.
+     - p2's clock tree stage: 55 of 68 shift cells on scan-in pins, the rest on plain flops and bank pins;
+       ``flow/hold_cells.py``. Open: p2's ECO
+   * - P5
+     - low
+     - 7,288 placement buffers draw 2.73 mW, 1.2 mW of it on three enables that select 192-bit load muxes
+       (``write_slot``, ``sample_valid``, ``request_valid``).
+     - The clock gates replace those muxes. Nets that do not toggle in operation (``scan_en``, resets, BIST,
+       configuration) keep their trees.
+     - p1: placement buffers 1.20 mW (estimate), no net above 0.1 mW
+   * - P6
+     - low
+     - A same-track hit that neither raises the peak nor confirms writes its entry back unchanged, at 80 pJ
+       a way.
+     - Such a way is not written. The decision uses merge registers alone.
+     - bench 17 of 17 and mutants; bank power of the release run
+   * - P7
+     - medium
+     - A metal-only ECO after tapeout has no cells in the base layers to use.
+     - 106 spare groups of 13 cells on a 12 x 12 grid over the free rows, inputs tied, logic cells
+       ``dont_touch``, flops off the chains and the tree.
+     - ``make floorplan_check`` (reach 131 um against 150) and ``floorplan_check_bad`` (a missing group and a
+       group in the keep-out). Open: LVS and DRC of the release run

@@ -162,3 +162,21 @@ figure the run did not produce.
      - kit deck 0 violations; router 0 markers, no open net; LVS clean
      - 1.103
      - ``closure.rst``
+   * - release 1.1 rebuilt (clean clone of e0989cc, flow to the final database; ``signoff run --only power``)
+     - final database, no GDS
+     - +0.040
+     - 0
+     - +0.043
+     - \-
+     - \-
+     - 1.103
+     - ``power.rst``: 110.43 mW in the window
+   * - power probe p1: stage, record, collar and queue clock gates, test clock gate (working tree)
+     - clock tree; global route stopped in its hold repair
+     - -0.084 at global route
+     - -0.2
+     - -2.17 at global route, before repair
+     - \-
+     - \-
+     - \-
+     - ``power.rst``: 74.0 mW at the clock tree stage (estimate)

@@ -1,0 +1,168 @@
+Peak power
+==========
+
+Release 1.1 draws 110.4 mW in the peak-workload window (77,900 to 86,600 ns of ``test=workload``, the
+``[power]`` table of ``signoff/ddp_chip.toml``) at the typical corner. The target of release 1.2 is 99 mW at
+most, with every other figure held. This record gives the breakdown that the fixes were chosen from, the fixes
+and the probes that judged them. The release run that gives the sign-off figure of the new design has not been
+made yet.
+
+How the figures were made
+-------------------------
+
+* Sign-off power is ``signoff run --only power`` on a routed database. Its ``power/instances.tsv`` holds each
+  instance's internal, switching and leakage power, and ``flow/power_breakdown.py`` groups it by what the
+  instance is (clock tree by stage, registers by unit and by gated or free clock, banks, pads, hold cells,
+  repair buffers, combinational logic).
+* An estimate at the clock tree stage is ``flow/power_estimate.tcl`` on ``5_cts.odb`` with placement
+  parasitics, at the typical corner, with the activity that the sign-off's own activity step writes for the
+  same netlist (the step runs before extraction, so a ``--only power`` run on an unrouted database gives it and
+  then stops). On the release 1.1 rebuild the estimate reads 108.5 mW at the clock tree stage against the
+  sign-off's 110.4 mW on the final database. Estimates are marked as such below.
+* Bank power rests on the typical-only macro views and is an estimate in every run.
+
+Release 1.1 rebuilt
+-------------------
+
+We rebuilt release 1.1 from a clean clone of commit e0989cc (the scripts and RTL of f25cd04) with pinned
+thread counts. Its final database gave the closing run's figures again: setup +0.040 ns, hold +0.043 ns,
+and ``power_mw=110.43`` (internal 82.68, switching 27.72, leakage 0.02 mW). The routed database before the
+ECO reads 110.36 mW, so the ECO adds almost nothing.
+
+=====================================================  ========  =======
+group (final database of the rebuild)                  mW        cells
+=====================================================  ========  =======
+clock tree, leaf buffers                               19.92     1,543
+clock tree, inner buffers                              17.32     1,772
+clock tree, root and trunk                             0.47      29
+test clock mux delay stages                            0.16      31
+delay stages ahead of clock gates                      0.15      29
+bank clock buffers, gates, muxes, slow-net buffers     0.18      23
+registers on the free clock                            36.76     7,532
+registers on an enable gate                            0.00      473
+banks                                                  22.88     11
+pads                                                   7.97      77
+repair buffers of placement                            2.73      7,288
+combinational logic                                    1.76      38,690
+hold cells                                             0.11      4,308
+total                                                  110.43
+=====================================================  ========  =======
+
+The registers on the free clock are the channels (8.1 mW each, 1,618 flops behind the reset gate, the BIST
+collars included), the report arbiter (3.64 mW, 742 flops), the register file (3.41 mW, 688 flops, 512 of them
+event counters), the report queue, the sample FIFO and the rest. A flop draws about 4.6 uW at 115 MHz, most
+of it in its clock pin whether its data moves or not, and a leaf buffer of the tree about 13 uW. The clock tree and the
+registers are 68% of the total, while a channel's data registers take a new value at most once in two cycles
+(43% of cycles at 50 MS/s). Banks and pads follow the accesses and the report port and were not expected to
+move. Hold cells and the test mux stages are small in power, and matter for timing instead.
+
+Clock gating
+------------
+
+Every stage group of the filter, baseline, classifier and engine now sits behind a ``clock_gate`` whose enable
+is the valid bit of the stage ahead, and so do each record slot of the report arbiter, the report queue's data
+registers, each BIST collar's data register (enabled by the compare strobe), each event counter (its event or
+a clear) and each channel's configuration registers (a write to them). Valid bits, the sweep and the set
+counters stay on the free clock. Gates take ``clk`` directly, so every gated branch is one gate deep, and
+each has ``scan_en`` as its test enable. Registers on an enable gate went from 473 to 6,687 of 8,005.
+
+The bench passes all 17 runs on each step, coverage stays at 100% of lines and 99.1% of branches, and mutants
+at 26 of 30 and 16 of 20. The new survivor is ``clock_gate.v`` line 9 with the test enable stuck at 0 on a
+filter gate, which shows only in scan shift, a mode the bench does not run.
+
+In ``flow/cts.tcl`` each gate is moved to the median of its loads before the tree is built (the placer had
+drawn the configuration gate 900 um toward its enable's driver), the delay stages that balance a gated branch
+go behind the gate, where they stop with it, and the slow-net buffers come ahead of the balancing, which then
+sees their delay.
+
+Probe p1 had the stage, record, collar and queue gates (counters and configuration not yet gated) and the first
+two of these tree changes. Probe p2 adds the rest.
+
+==========================================  =============  =============
+figure, clock tree stage (estimates)        rebuild        p1
+==========================================  =============  =============
+total                                       108.50 mW      74.00 mW
+clock tree                                  36.55 mW       21.69 mW
+  delay stages behind gates                 \-             0.82 mW (569)
+registers                                   36.57 mW       18.22 mW
+banks                                       22.88 mW       22.88 mW
+pads                                        7.99 mW        8.64 mW
+repair buffers                              2.68 mW        1.20 mW
+combinational                               1.78 mW        1.31 mW
+==========================================  =============  =============
+
+The gated branches came out late and spread in p1. At the slow corner their mean arrivals lay between 4.20 and
+5.12 ns, because the configuration gate's 324 registers spread over three strips set the target for every
+branch and the slow-net buffers added after the balancing moved single branches again. Its global route then
+started with -2.70 ns of setup and -2.17 ns of hold into one arbiter slot, and its hold repair was stopped
+after 25 minutes without converging. p2 (configuration gate for each channel, slow nets first) has its branch
+means between 3.80 and 4.18 ns, 3.95 to 4.06 ns from the tenth to the ninetieth percentile.
+
+Test clock muxes
+----------------
+
+The four test inputs now take ``clk`` through one clock gate enabled by ``test_mode`` (``rtl/clock_gen.v``),
+so the delay stages in front of each mux's A1 pin stop in operation. The session that balances them holds
+``test_mode`` high while it measures. In p1 the 11 stages draw nothing in the window, against 31 stages and
+0.16 mW in the rebuild.
+
+Hold cells by mode
+------------------
+
+``flow/hold_cells.py`` counts hold cells by the session that added them (test mode cells carry the mode in
+their names) and by what they drive, through other hold cells and buffers.
+
+In the rebuild the clock tree stage added 2,441 cells in ``func``, 73 in shift and none in capture. The ECO's
+test mode sessions added 686 (685 in shift, 1 in capture). Of those, 492 drive functional ``D`` pins or the
+logic ahead of them, 176 drive scan-in pins alone and 18 bank pins. Shift and capture clock every domain from
+``clk`` through the same tree, and on the rebuild's routed database the worst ``D`` hold path is the same in
+both (``write_request_data[9]`` into the register file's ``write_data[9]``, -0.316 ns at the fast corner),
+because the test clock skew between the SPI tree and the register tree is the same. Shift runs first, so its
+session repaired these paths and capture found nothing left.
+
+The shift sessions now leave every scan flop's ``D`` pin to the capture session (``leave_out_functional_hold``
+in ``flow/backend.tcl``), so shift cells go on scan-in pins. Capture then repairs the ``D`` paths, which have
+the same timing in both modes, so hold in shift is met on them as well. On p2's clock tree stage the counts are
+2,704 in ``func``, 86 in capture (all on functional paths, crossings between the SPI, FIFO and register trees)
+and 68 in shift (55 on scan-in pins, 9 on plain flops' ``D`` pins, 4 on bank pins). The ECO figures come with
+p2's ECO. Hold cells draw 0.11 mW in all, so they are a timing concern and not a power one.
+
+Fanout buffers
+--------------
+
+The 7,288 placement buffers draw 2.73 mW. Most sit on nets that do not toggle in operation: ``scan_en``
+(1,442 buffers), the reset trees (1,568) and the reset nets behind them, the BIST broadcast (223 pin-edge
+buffers and the trees in front) and the configuration values. The toggling ones were the engine's
+``write_slot`` in each channel (0.68 mW on 209 buffers, the select of the forward register's 192 load muxes and
+the bank address), ``sample_valid`` (0.29 mW, the history shift enable of three channels) and each channel's
+``request_valid`` (0.20 mW). The clock gates replaced those load muxes, and the placement buffers fell to
+1.20 mW (p1, estimate), with no net left above 0.1 mW. A registered copy of a configuration value per strip
+would trade buffers that draw no dynamic power for flops, so we made none. The fanout limit stays as it is.
+
+Bank activity
+-------------
+
+A bank is selected only in the cycles where the engine or the queue reads or writes it: the engine reads all
+three ways when a set with a valid position arrives, writes only the ways that it updates, allocates or
+scrubs, and selects nothing in the idle cycle of a sample pair. The queue selects a bank for a record's write
+and read alone, and the BIST port's controls stay low outside a BIST run, where the macro view charges nothing.
+One write was without need: a same-track hit that neither raises the peak nor confirms writes its entry back
+unchanged. Such a way is no longer written (``rtl/coincidence_engine.v``), decided from merge registers alone,
+since the compare stage had already formed the hit's sum. A scratch simulation of one channel on random sets,
+which was not kept, found a fifth of the way writes of that kind. The window's bank figure comes with p2.
+
+Spare cells
+-----------
+
+Placement adds 106 spare groups of 13 cells (``doc/floorplan.rst``): 24,426 um2 (2.5% of the cell area) and
+288 nW of typical leakage, from ``reports/spare_cells.txt`` of a placement of the release 1.1 RTL with these
+scripts. The floorplan check holds their reach (131 um at most against 150) and rejects a copy with a group
+missing and another in the keep-out.
+
+Not run yet
+-----------
+
+* p2's ECO, finish and sign-off timing and power.
+* The release run (``make signoff`` on a clean clone): the sign-off power of the new netlist, the new window
+  from ``tests/power_window.py``, release 1.1's window on the new netlist, the whole-run power, IR and EM at
+  the new peak, scan, BIST, LVS and DRC with the spare cells.

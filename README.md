@@ -39,8 +39,21 @@ Open (`signoff/pending`):
 The earlier closing attempt (flow scripts of bbd4b2e) left setup -0.034 ns on one endpoint and two slew
 pins; the ECO's refine rounds of commit e162d7a closed both (`runs/closure.rst`, probe 6 and closing run 2).
 
+**Release 1.2 is in progress and not declared.** Its goal is at most 99 mW in the peak window with every
+other figure held. Landed since release 1.1 (`runs/power.rst`, review rows P1 to P7): clock gates on every
+channel stage group, record slot, queue data group, BIST collar, event counter and channel configuration
+block (6,687 of 8,005 flops behind an enable gate, 473 before), a gated test clock branch, gates placed among
+their registers with their balancing stages behind them, shift hold cells on scan-in pins only, no write of an
+unchanged table entry, and 106 spare cell groups in the base layers. A probe with most of the gating read
+74.0 mW at the clock tree stage against 108.5 mW for release 1.1 by the same estimate (typical corner,
+placement parasitics); the sign-off figure, the timing after the ECO and every other check of the new design
+wait for its release run. The bench passes 17 of 17 on the new RTL, coverage is 100% / 99.1% and mutants are
+26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0, seen only in scan shift). The
+table below is still release 1.1's.
+
 **Release 1.1 is commit f25cd04**, the closing run's commit: SIGNOFF OPEN with only the `routing:top_layer`
-tool row open, every project check passing; not signed off while that row stands. The records of the run
+tool row open, every project check passing; not signed off while that row stands. It builds from its own
+checkout: `git worktree add ../ddp-1.1 f25cd04`, then `make signoff` there (about four to six hours). The records of the run
 were committed after it (commit f678aa1 and later), with no change to the flow or the RTL.
 
 **Release 1.0 is commit d3a50b6** (not signed off; SIGNOFF OPEN with 9 open trunk nets, 20 DRC markers,

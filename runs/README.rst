@@ -180,3 +180,12 @@ figure the run did not produce.
      - \-
      - \-
      - ``power.rst``: 74.0 mW at the clock tree stage (estimate)
+   * - power probe p2: the committed gating, clock tree and spare cell scripts (commit d9d8c8b)
+     - global route, stopped in its hold repair
+     - -0.317 at global route
+     - \-
+     - -0.982 at global route, 1,547 endpoints
+     - \-
+     - \-
+     - \-
+     - ``power.rst``: early sign-off passes; long clock nets three times slower on global routes

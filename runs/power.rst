@@ -159,10 +159,38 @@ Placement adds 106 spare groups of 13 cells (``doc/floorplan.rst``): 24,426 um2 
 scripts. The floorplan check holds their reach (131 um at most against 150) and rejects a copy with a group
 missing and another in the keep-out.
 
+Probe p2 at global route
+------------------------
+
+p2 (the committed RTL and scripts) passed placement, the floorplan check and its bad copies, and the early
+sign-off (``exceptions``, ``constrained`` and ``sdc`` pass). Its clock tree stage met setup and hold on
+placement parasitics, with 2,704 hold cells in ``func``. Global route then read it very differently: setup
+-0.317 ns after repair (609 endpoints before), and 1,547 hold endpoints down to -0.982 ns, mostly bank data
+and BIST inputs and the removal checks of the engine's gated registers in channel 2. The hold repair added
+about 20 cells in 40 minutes, and we stopped the run.
+
+A session of our own on p2's clock tree database, with the same global route settings and only the fast
+corner, shows where the time goes. On ``A_BIST_REN`` of channel 0's way 1 the slack moves from +0.25 ns on
+placement parasitics to -0.65 ns on the global routes, because the long clock nets grow about threefold: the
+root buffer's net from 0.357 to 1.006 ns, the register tree's first delay stage from 0.419 to 1.197 ns, and
+the far-sink nets that reach the bank's clock pins from 0.17 and 0.18 to 0.48 and 0.52 ns. The bank's clock
+carries three such nets and the BIST sequencer's branch none, so the skew between them opens by 0.9 ns.
+
+The same session on release 1.1's clock tree database finds 921 hold paths at or below zero against p2's
+3,037, with the root buffer's net at 0.245 ns and the register tree's first delay stage at 0.300 ns. The
+difference starts at the net from the ``clk`` pad to those two buffers (``core_clk``, on the trunk rule). Its
+global route is 3,960 um long in p2 and 1,634 um in release 1.1, for about 1,050 um between the pad and the
+buffers, so in p2 the router takes it on a long detour that the placement estimate does not see. Every branch
+behind the root buffer then arrives later than the register tree and the bank clocks, which hang on that tree.
+
+This must be settled before a release run. The next step is to keep the pad-to-root net short on the global
+routes (the root buffers placed toward the pad, or that net routed first on the upper layers), and to read the
+branch arrivals again on global-route parasitics before any hold repair.
+
 Not run yet
 -----------
 
-* p2's ECO, finish and sign-off timing and power.
+* p2's detailed route, ECO, finish and sign-off timing and power.
 * The release run (``make signoff`` on a clean clone): the sign-off power of the new netlist, the new window
   from ``tests/power_window.py``, release 1.1's window on the new netlist, the whole-run power, IR and EM at
   the new peak, scan, BIST, LVS and DRC with the spare cells.

@@ -47,7 +47,11 @@ their registers with their balancing stages behind them, shift hold cells on sca
 unchanged table entry, and 106 spare cell groups in the base layers. A probe with most of the gating read
 74.0 mW at the clock tree stage against 108.5 mW for release 1.1 by the same estimate (typical corner,
 placement parasitics); the sign-off figure, the timing after the ECO and every other check of the new design
-wait for its release run. The bench passes 17 of 17 on the new RTL, coverage is 100% / 99.1% and mutants are
+wait for its release run. That run waits for one open item: probe p2 of the committed scripts meets setup and
+hold at the clock tree stage, but on global-route parasitics its long clock nets grow about threefold and
+1,547 hold endpoints fail (down to -0.982 ns), so its hold repair did not converge and the probe was stopped.
+The cause found so far is a 3,960 um global route of the 1,050 um net from the `clk` pad to the tree's root
+buffers (1,634 um in release 1.1). The bench passes 17 of 17 on the new RTL, coverage is 100% / 99.1% and mutants are
 26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0, seen only in scan shift). The
 table below is still release 1.1's.
 

@@ -183,9 +183,13 @@ global route is 3,960 um long in p2 and 1,634 um in release 1.1, for about 1,050
 buffers, so in p2 the router takes it on a long detour that the placement estimate does not see. Every branch
 behind the root buffer then arrives later than the register tree and the bank clocks, which hang on that tree.
 
-This must be settled before a release run. The next step is to keep the pad-to-root net short on the global
-routes (the root buffers placed toward the pad, or that net routed first on the upper layers), and to read the
-branch arrivals again on global-route parasitics before any hold repair.
+One change was tried in the same session on p2's database: clock nets on Metal4 and Metal5 alone in the
+global route (``set_routing_layers -clock Metal4-Metal5``). The pad-to-root net then took 2,189 um, the root
+buffer's net read 0.342 ns and the first delay stage 0.407 ns, the hold paths at or below zero fell to 851
+(release 1.1: 921), and ``A_BIST_REN`` read -0.167 ns. Detailed routing with that setting has not been run.
+
+This must be settled before a release run. The next step is a probe through detailed route and the ECO with the
+clock nets held to the upper layers, or with only the trunk nets there, judged first at global route.
 
 Not run yet
 -----------

@@ -25,7 +25,8 @@ setup_timing
 set block [ord::get_db_block]
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets stay on Metal4 and Metal5, as in the routing stage.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_max_transition 1.0 [current_design]
 
 proc load_parasitics {} {

@@ -4,6 +4,7 @@ source flow/backend.tcl
 set step $::env(ROUTE_STEP)
 set prefix $::env(BUILD)/reports
 set block_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
 
 if {$step eq "global"} {
   read_db $::env(BUILD)/5_cts.odb
@@ -15,7 +16,13 @@ setup_timing
 set block [ord::get_db_block]
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
-set_routing_layers -signal $block_layers -clock $block_layers
+# Clock nets route on Metal4 and Metal5 only. The net from the clk pad to the root
+# buffers crosses the bank rows, whose obstructions close Metal2 to Metal4 over each bank:
+# with Metal2 to Metal5 allowed, the global route took it 3,960 um round a 1,050 um span,
+# and its branches arrived late enough to fail 3,037 hold paths; on Metal4 and Metal5 it
+# took 2,189 um, with 851 hold paths at or below zero (release 1.1: 921); probe p2 in
+# runs/power.rst.
+set_routing_layers -signal $block_layers -clock $clock_layers
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry the cells' pins and most of the local wiring, so they are

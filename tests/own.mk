@@ -9,7 +9,7 @@ BIST_FAULT ?= u_ch2.u_way1.u_macro,100,3,1
 
 .PHONY: own_checks own_bad_inputs scan_shift scan_shift_cut scan_shift_swap fourstate fourstate_no_reset \
         bist_netlist bist_netlist_fault bist_netlist_missed_fault em_check em_sample em_check_sample em_check_scaled \
-        power_window_case power_window_cut
+        power_window power_window_case power_window_cut
 
 own_checks: scan_shift fourstate bist_netlist bist_netlist_fault em_check
 
@@ -116,6 +116,15 @@ $(OWN)/floorplan $(OWN)/clock_trunk:
 	mkdir -p $@
 
 # POWER WINDOW
+# The heaviest 1,000 clk cycles of test=workload on OWN_DB's netlist: tests/power_dump.py runs the
+# bench on the netlist and dumps its nets, and tests/power_window.py reads the dump with the
+# bench log, which must say BENCH PASS and end where the dump ends. Not part of own_checks:
+# its result goes into the [power] window of signoff/ddp_chip.toml by hand.
+power_window:
+	$(PYTHON) tests/power_dump.py $(OWN_DB)
+	$(PYTHON) tests/power_window.py $(OWN)/power_dump/$(OWN_NAME)/workload.vcd \
+	  --scope power_activity.tb.dut.u_chip --log $(OWN)/power_dump/$(OWN_NAME)/workload.log --profile-ns 8695
+
 # The window finder on a small dump with one burst, and on a dump cut inside a line.
 power_window_case:
 	$(PYTHON) tests/power_window.py tests/cases/power_window_burst.vcd --window-ns 300

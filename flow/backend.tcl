@@ -407,6 +407,36 @@ proc buffer_far_sinks {distance cell skip} {
   return $added
 }
 
+# PAD CLOCK REPEATERS
+# The clk pad's input cell drives the tree's roots through a net that the tree builder
+# does not see. Repeaters go at the given points, in order from the roots back to the
+# pad: each takes the loads of the one before it, so the pad drives only the last. Their
+# output nets are named NET_pad_N, which the trunk rule finds by name.
+proc buffer_pad_clock {net_name points cell} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set load_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend load_pins [iterm_name $iterm]
+    }
+  }
+  set added {}
+  set stage 0
+  foreach point $points {
+    incr stage
+    incr ::clock_delay_count
+    insert_buffer -buffer_cell $cell -load_pins $load_pins -location $point \
+      -buffer_name clkpad_$::clock_delay_count -net_name ${net_name}_pad_$stage
+    lassign [split [lindex $load_pins 0] /] load_inst load_pin
+    set stage_net [[[$block findInst $load_inst] findITerm $load_pin] getNet]
+    set driver [net_driver $stage_net]
+    lappend added "[$driver getName] at [join $point {, }] um drives [$stage_net getName] ([llength $load_pins] loads)"
+    set load_pins [list [iterm_name [input_iterm $driver]]]
+  }
+  return $added
+}
+
 # REPAIR EXCEPTIONS
 # With two corners in one session a generated clock takes the slow latency up to its
 # divider at the fast corner too, which shows hold misses on the report port and into

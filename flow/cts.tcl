@@ -84,9 +84,57 @@ foreach net [split_clock_fanout 8 sg13g2_buf_8] {
   puts "cts: split tree net $net"
 }
 
+# PAD CLOCK REPEATERS
+# The clk pad sits on the north edge, about 1,050 um from the roots of the register and
+# gated trees in the middle strip, with the ch2 and report queue bank rows between them,
+# whose obstructions leave vertical wires only the 40 um channel between the banks. Driven
+# by the pad cell alone, that net took 1.2 to 1.45 ns at the slow corner on global routes
+# with a 1.5 ns edge, its two roots 0.24 ns apart, and its route went 2,189 to 3,960 um
+# round the rows. Three repeaters lead it through the channel: beside the pad, at the
+# channel's north end and at its south end. A session on release candidate r3's clock tree
+# database read the roots at 0.88 ns, equal within 1 ps, with edges under 0.09 ns and
+# 1,663 um of route in all (runs/power.rst).
+set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set root_ys {}
+foreach iterm [[$pad_pin getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend root_ys $y
+  }
+}
+set root_y [mean $root_ys]
+set channel {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box yMax] > $root_y && [$box yMin] < $pad_y} {
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pad_x)}]
+    if {$channel eq "" || $distance < [lindex $channel 0]} {
+      set channel [list $distance [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    } elseif {$distance == [lindex $channel 0]} {
+      lset channel 3 [expr {min([lindex $channel 3], [$box yMin])}]
+      lset channel 4 [expr {max([lindex $channel 4], [$box yMax])}]
+    }
+  }
+}
+if {$channel eq ""} {
+  error "cts: no channel between the clk pad and the tree's roots"
+}
+lassign $channel distance channel_x0 channel_x1 channel_y0 channel_y1
+set channel_x [ord::dbu_to_microns [expr {($channel_x0 + $channel_x1) / 2}]]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+set pad_points [list \
+  [list $channel_x [expr {[ord::dbu_to_microns $channel_y0] - 5}]] \
+  [list $channel_x [expr {[ord::dbu_to_microns $channel_y1] + 5}]] \
+  [list [expr {[ord::dbu_to_microns $pad_x] - 15}] [expr {$core_top - 20}]]]
+foreach line [buffer_pad_clock [[$pad_pin getNet] getName] $pad_points sg13g2_buf_16] {
+  puts "cts: pad clock repeater $line"
+}
+detailed_placement
+
 # FAR SINKS
 # Trunk nets are left alone, so that the rule below still finds them by name.
-set trunk_pattern {^(core_clk|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}
+set trunk_pattern {^(core_clk|core_clk_pad_.*|core_clk_regs|clknet_[0-2]_.*core_clk.*)$}
 foreach group [buffer_far_sinks 300 sg13g2_buf_8 $trunk_pattern] {
   puts "cts: far sinks [join $group {, }] um"
 }
@@ -160,8 +208,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # TRUNK RULE
-# The net from the clk pad, the root nets and the first two levels of the tree are routed
-# at twice the minimum width and spacing.
+# The net from the clk pad and its repeaters' nets, the root nets and the first two levels
+# of the tree are routed at twice the minimum width and spacing.
 create_ndr -name clock_trunk \
   -width {Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40} \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
@@ -169,7 +217,7 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {$name in {core_clk core_clk_regs} || [regexp {^clknet_[0-2]_.*core_clk} $name]} {
+  if {$name in {core_clk core_clk_regs} || [regexp {^(clknet_[0-2]_.*core_clk|core_clk_pad_)} $name]} {
     $net setNonDefaultRule $trunk_rule
     lappend trunk_nets $name
   }

@@ -42,7 +42,8 @@ def um(value):
 
 # Trunk nets by the names that flow/cts.tcl gives the rule to.
 def is_trunk(name):
-    return name in ("core_clk", "core_clk_regs") or re.match(r"clknet_[0-2]_.*core_clk", name) is not None
+    return (name in ("core_clk", "core_clk_regs")
+            or re.match(r"clknet_[0-2]_.*core_clk|core_clk_pad_", name) is not None)
 
 
 # MINIMUM WIDTHS

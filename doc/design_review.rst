@@ -303,14 +303,17 @@ recorded there.
        its loads before the tree, and its balancing stages go behind it.
      - bench 17 of 17, coverage and mutants (26 of 30, 16 of 20); p1: registers 36.6 to 18.2 mW and clock
        tree 36.6 to 21.7 mW at the clock tree stage (estimates); p2: gated branches within 3.80 to 4.18 ns
-       at the slow corner. Open: p2's ECO timing and the release run's sign-off power
+       at the slow corner; r4's final database: registers 36.76 to 15.99 mW and clock tree 38.21 to 20.12 mW
+       in sign-off power (each in its own window). Open: r4 misses setup by 0.116 ns on channel 0's bank
+       reads (P9), and the release run
    * - P3
      - low
      - The delay stages in front of each test clock mux's test input are driven by ``clk`` and toggle in
        operation (31 stages, 0.16 mW).
      - One clock gate enabled by ``test_mode`` feeds the four test inputs, and the muxes are balanced with
        ``test_mode`` held high.
-     - p1: 11 stages, none toggling in the window; hold in shift and capture at p2's clock tree stage
+     - p1: 11 stages, none toggling in the window; hold in shift and capture at p2's clock tree stage; r4's final
+       database: no delay stage ahead of the muxes, the muxes 0.01 mW. Capture hold: see P4
    * - P4
      - medium
      - The shift sessions put hold cells on functional paths: 492 of the ECO's 686 test mode cells drive
@@ -319,20 +322,23 @@ recorded there.
      - Shift repairs leave every scan flop's ``D`` pin to the capture session, and test mode cells carry
        their mode in their names.
      - p2's clock tree stage: 55 of 68 shift cells on scan-in pins, the rest on plain flops and bank pins;
-       ``flow/hold_cells.py``. Open: p2's ECO
+       ``flow/hold_cells.py``. r4's final database: shift 670 cells, 404 of them on scan-in pins; but capture
+       561 (release 1.1: 1), from far register tree leaves against the test clock muxes. Open
    * - P5
      - low
      - 7,288 placement buffers draw 2.73 mW, 1.2 mW of it on three enables that select 192-bit load muxes
        (``write_slot``, ``sample_valid``, ``request_valid``).
      - The clock gates replace those muxes. Nets that do not toggle in operation (``scan_en``, resets, BIST,
        configuration) keep their trees.
-     - p1: placement buffers 1.20 mW (estimate), no net above 0.1 mW
+     - p1: placement buffers 1.20 mW (estimate), no net above 0.1 mW; r4's final database: 6,667 repair
+       buffers, 1.56 mW (release 1.1: 7,288, 2.73 mW)
    * - P6
      - low
      - A same-track hit that neither raises the peak nor confirms writes its entry back unchanged, at 80 pJ
        a way.
      - Such a way is not written. The decision uses merge registers alone.
-     - bench 17 of 17 and mutants; bank power of the release run
+     - bench 17 of 17 and mutants; r4's final database: banks 14.07 mW in its window (release 1.1: 22.88).
+       Open: the release run
    * - P7
      - medium
      - A metal-only ECO after tapeout has no cells in the base layers to use.
@@ -340,3 +346,21 @@ recorded there.
        ``dont_touch``, flops off the chains and the tree.
      - ``make floorplan_check`` (reach 131 um against 150) and ``floorplan_check_bad`` (a missing group and a
        group in the keep-out). Open: LVS and DRC of the release run
+   * - P8
+     - high
+     - With the gated trees the ``clk`` pad cell drives both tree roots over about 1,050 um, across two bank
+       rows. On global routes that net took 1.2 to 1.45 ns at the slow corner with a 1.5 ns edge, its two roots
+       0.24 ns apart, and repair at global route left setup at -0.209 ns after meeting 1,684 hold endpoints
+       (release candidate r3).
+     - Clock nets route on Metal4 and Metal5, and three ``sg13g2_buf_16`` repeaters on the trunk rule lead
+       the pad's net through the channel between the banks.
+     - r4 against r3 at global route (``runs/power.rst``): roots at 0.88 ns, equal within 1 ps; setup -0.014 ns,
+       1,191 hold endpoints. ``make clock_trunk_check`` counts the repeaters' nets as trunk nets
+   * - P9
+     - high
+     - In r4 the banks of channel 0 are clocked 0.69 to 1.13 ns after the gated registers that read them
+       (``read_data`` and the collars' ``dout_q``), because they hang on far leaves of the register tree while
+       their readers' branches are balanced to the tree's mean. Setup misses by 0.116 ns on those 192 endpoints.
+     - Open: bank clocks from leaves that match their readers, or the readers' branches balanced to their
+       banks, in the clock tree stage.
+     - r4's final database (``runs/power.rst``); no fix run yet

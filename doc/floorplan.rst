@@ -62,7 +62,10 @@ row A             359.10       MX      ch0 way0, ch0 way1
   for the ADC capture and the FIFO next to the ADC pads.
 * The east bank starts at x = 1,409.76 um, so a channel of 40 um between the two banks
   is aligned through all rows. It carries the clock trunk from the ``clk`` pad, which stands
-  just east of it, and the vertical traffic. It has a soft placement blockage, so that
+  just east of it, and the vertical traffic. Three ``sg13g2_buf_16`` repeaters of the pad's
+  net (``flow/cts.tcl``) stand beside the pad and at the north and south ends of the channel
+  stretch between the middle strip and the north strip, so that the router takes the trunk
+  through it rather than round the rows. It has a soft placement blockage, so that
   global placement leaves it to the tree and to repair, and global routing derates its
   Metal2 like Metal4, since no cell pins crowd it.
 * Row B has a bank in the west only. Its east part, under row C's east bank, has a hard

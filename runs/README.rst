@@ -189,3 +189,22 @@ figure the run did not produce.
      - \-
      - \-
      - ``power.rst``: early sign-off passes; long clock nets three times slower on global routes
+   * - release candidate r3: ``make signoff`` on a clean clone of 44d6225 (clock nets on Metal4 and Metal5)
+     - ECO, stopped in its func repair for r4
+     - -0.209 at global route
+     - -16.3 at global route
+     - -0.092 at global route, 1,684 endpoints before repair
+     - 0
+     - \-
+     - \-
+     - ``power.rst``: the ``clk`` pad cell drives both tree roots, 0.24 ns apart on global routes
+   * - power probe r4: ``make signoff`` with commit 473179a (pad clock repeaters), from r3's placement
+     - final database; its sign-off run still going when recorded
+     - -0.116 after the ECO (its own extraction; 192 endpoints, channel 0's bank reads)
+     - -11.5 after the ECO
+     - +0.058 after the ECO
+     - 0
+     - 0 after the ECO's detailed routes
+     - 1.128
+     - ``power.rst``: 62.69 mW in its own window, 61.64 mW in release 1.1's, 36.55 mW over the whole run
+       (release 1.1: 110.43 and 88.10)

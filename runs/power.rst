@@ -188,13 +188,118 @@ global route (``set_routing_layers -clock Metal4-Metal5``). The pad-to-root net 
 buffer's net read 0.342 ns and the first delay stage 0.407 ns, the hold paths at or below zero fell to 851
 (release 1.1: 921), and ``A_BIST_REN`` read -0.167 ns. Detailed routing with that setting has not been run.
 
-This must be settled before a release run. The next step is a probe through detailed route and the ECO with the
-clock nets held to the upper layers, or with only the trunk nets there, judged first at global route.
+Release candidate r3: clock nets on Metal4 and Metal5
+----------------------------------------------------
+
+Commit 44d6225 put the clock nets on Metal4 and Metal5 in the routing stage and the ECO, and r3 ran
+``make signoff`` on a clean clone of it with the Makefile's thread counts. The global route of the
+pad-to-root net stayed long, and the repair at global route left setup at -0.209 ns on 205 endpoints
+(the engine's ``read_data`` registers of channel 0, from bank ``A_DOUT``) after 1,684 hold endpoints
+(release 1.1: 917). A session of our own on r3's clock tree database, with the same global route, shows the
+cause on ``read_data[183]``: the ``clk`` pad cell drives the whole net to the two roots (0.545 pF, a 1.5 ns
+edge at the slow corner), so the register tree's root sees 1.445 ns behind the pad and the gated tree's root
+1.208 ns. The bank that launches the path hangs on the register tree and the register that captures it on
+the gated tree, so the 0.24 ns between the two roots, which the tree stage cannot see on placement
+parasitics, comes straight off the read path.
+
+Pad clock repeaters (r4)
+------------------------
+
+The pad's net now has three ``sg13g2_buf_16`` repeaters on the trunk rule (commit 473179a,
+``flow/cts.tcl``): beside the pad, at the north end and at the south end of the 40 um channel between the
+banks, which the floorplan keeps for the trunk. The same session with them on r3's database read the two
+roots at 0.883 and 0.884 ns behind the pad (1.75 and 2.10 ns before), with edges under 0.09 ns, and their
+global routes at 418, 569 and 677 um; the worst setup slack before repair went from -1.34 to -0.86 ns.
+
+r4 is the same ``make signoff`` with commit 473179a, restarted from r3's placement (the stages before the
+clock tree are the same by their stamps). Its clock tree stage added 2,812 hold cells on placement
+parasitics (r3: 2,704). At global route it needed far less:
+
+=========================================  ================  ================  ================
+global route, slow and fast corners         release 1.1        r3                r4
+=========================================  ================  ================  ================
+setup endpoints before repair               289                638               452
+setup WNS after the last repair (ns)        +0.023             -0.209            -0.014
+hold endpoints before repair                917                1,684             1,191
+hold WNS after repair (ns)                  +0.050             -0.092            -0.042
+=========================================  ================  ================  ================
+
+Figures from the repair tables of each run's ``5_1_grt.log`` (release 1.1: the rebuild of e0989cc).
+
+r4 after the ECO
+----------------
+
+r4's detailed route ended with no violation, and its ECO (test mode hold, func repair, antennas, two refine
+rounds) reached the final database. The ECO's own extraction reads setup -0.116 ns on 192 endpoints and hold
++0.058 ns (release 1.1: +0.040 and +0.043). A session of our own on r4's final database with its slow SPEF
+(func) finds the same 192 endpoints, all in channel 0 and all from its banks' ``A_DOUT``: 64 ``read_data``
+registers of the engine and the 64 ``dout_q`` registers of each of collars 1 and 2. On the worst,
+``read_data[151]``, way 2's clock arrives at 4.975 ns and the register's at 3.85 ns. Channel 0's banks stand
+in rows A and B, farthest from the tree's roots, and hang on far leaves of the register tree through the
+far-sink repeaters, while the gated branches of their readers are balanced to the mean of the register tree.
+The bank clocks arrive 0.69 to 1.13 ns after the ``read_data`` registers in channel 0, 0.31 to 0.61 ns in
+channel 1 and 0.35 to 0.70 ns in channel 2. The read path (6.8 ns of bank access time) has no room for that.
+A fix at the cause belongs in the clock tree stage (bank clocks from leaves whose arrival matches their
+readers, or the readers' branches balanced to their banks); it has not been made or run.
+
+The final database has 5,425 hold cells (release 1.1: 4,308) and 3,089 clock tree cells (2,224):
+
+===========================  =========================  ==================================================
+session                       release 1.1 rebuild         r4
+===========================  =========================  ==================================================
+func (tree stage and ECO)     4,308 (all unlabelled)      4,194: 2,722 functional, 909 scan-in, 563 bank pins
+shift                         685 (within the 4,308)      670: 404 scan-in, 235 functional, 31 bank pins
+capture                       1 (within the 4,308)        561: 555 functional, 6 scan-in
+===========================  =========================  ==================================================
+
+(``flow/hold_cells.py`` on each final database; release 1.1's cells carry no mode in their names, so its
+split comes from the ECO logs.) Shift now puts most of its cells on scan-in pins, but capture needs 561
+cells where release 1.1 needed one. A session on r4's routed database in capture mode at the fast corner
+shows why: ``read_addr[6]`` of the core, on a far leaf of the register tree, is clocked at 2.083 ns while
+the SPI tree that launches into it through the test clock mux arrives at 1.422 ns (-0.310 ns before repair).
+The test clock muxes are balanced to the mean of the branches, not to the far leaves of the register tree.
+Their power is small (0.09 mW in the window), but the count is a regression against release 1.1 and stays
+open.
+
+Power of r4's final database
+----------------------------
+
+``tests/power_dump.py`` runs ``test=workload`` of the bench on a database's netlist and dumps its nets;
+``tests/power_window.py`` then finds the heaviest 1,000 ``clk`` cycles (``make power_window``). The dump of
+release 1.1's final database by this script puts the heaviest window at 128,600 to 137,300 ns (5,457.0 net
+toggles per cycle, 1.087 times the whole run), where the record of release 1.1 gives 77,900 to 86,600 ns
+(5,991.6 per cycle, 1.294 times) from a dump whose script was not kept. In this dump the whole of the
+line-rate stretch, 69,600 to 165,300 ns, lies within 0.3% of the heaviest window. The sign-off power of
+release 1.1's final database is 110.43 mW in the record's window and 111.56 mW in the new one.
+
+On r4's final netlist the gating has made the idle stretches quiet (1,130 toggles per cycle against 4,687),
+and the heaviest window is 121,000 to 129,700 ns (3,015.2 per cycle, 1.544 times the whole run, 1.022 times
+the line-rate stretch). Sign-off power (``signoff run --only power`` on r4's final database, typical corner,
+the ``[power]`` window set in a scratch copy of ``signoff/ddp_chip.toml``):
+
+=======================================  ==================  ===========
+window                                    release 1.1         r4
+=======================================  ==================  ===========
+r4's heaviest, 121,000 to 129,700 ns      \-                  62.69 mW
+release 1.1's, 77,900 to 86,600 ns        110.43 mW           61.64 mW
+the dump's heaviest on release 1.1        111.56 mW           \-
+whole run, 0 to 234,000 ns                88.10 mW            36.55 mW
+=======================================  ==================  ===========
+
+By group in r4's window (``flow/power_breakdown.py``), against release 1.1 in its own: clock tree 20.12 mW
+(38.21; leaves 9.87, inner tree 8.31, root, trunk and pad repeaters 0.75, delay stages behind gates 0.59,
+clock gates 0.37), registers 15.99 (36.76; each channel's gated registers 3.1, its free ones 0.6), banks
+14.07 (22.88), pads 9.47 (7.97), repair buffers 1.56 (2.73, 6,667 cells against 7,288), combinational 1.29
+(1.76), hold cells 0.20 (0.11). The test clock muxes' delay stages no longer exist as a group: their place
+is taken by the gate that ``test_mode`` enables.
+
+These are probe figures: r4 misses setup, and the ``[power]`` window of ``signoff/ddp_chip.toml`` still
+holds release 1.1's, to be set from the release netlist's own dump.
 
 Not run yet
 -----------
 
-* p2's detailed route, ECO, finish and sign-off timing and power.
-* The release run (``make signoff`` on a clean clone): the sign-off power of the new netlist, the new window
-  from ``tests/power_window.py``, release 1.1's window on the new netlist, the whole-run power, IR and EM at
-  the new peak, scan, BIST, LVS and DRC with the spare cells.
+* The clock tree fix for channel 0's bank clocks, and a probe with it through the ECO.
+* The release run (``make signoff`` on a clean clone) and everything that comes from it: sign-off timing in
+  every mode and corner, the sign-off power in the window that ``make power_window`` finds on its netlist,
+  IR and EM at the new peak, scan, BIST, LVS and DRC with the spare cells, the views and the pad map.

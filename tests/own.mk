@@ -9,12 +9,12 @@ BIST_FAULT ?= u_ch2.u_way1.u_macro,100,3,1
 
 .PHONY: own_checks own_bad_inputs scan_shift scan_shift_cut scan_shift_swap fourstate fourstate_no_reset \
         bist_netlist bist_netlist_fault bist_netlist_missed_fault em_check em_sample em_check_sample em_check_scaled \
-        power_window power_window_case power_window_cut
+        power_window power_window_case power_window_cut power_window_failed_bench
 
 own_checks: scan_shift fourstate bist_netlist bist_netlist_fault em_check
 
 own_bad_inputs: scan_shift_cut scan_shift_swap fourstate_no_reset bist_netlist_missed_fault em_check_scaled \
-  power_window_case power_window_cut ir_map_bad
+  power_window_case power_window_cut power_window_failed_bench ir_map_bad
 
 # The scripts exit 1 when a check fails and 2 when it cannot run, so a bad input passes
 # only on exit 1.
@@ -128,6 +128,11 @@ power_window:
 # The window finder on a small dump with one burst, and on a dump cut inside a line.
 power_window_case:
 	$(PYTHON) tests/power_window.py tests/cases/power_window_burst.vcd --window-ns 300
+
+# and with the log of a bench run that failed.
+power_window_failed_bench:
+	$(call must_fail,$(PYTHON) tests/power_window.py tests/cases/power_window_burst.vcd --window-ns 300 \
+	  --log tests/cases/power_window_fail.log,power window with a failed bench log)
 
 power_window_cut:
 	$(call must_fail,$(PYTHON) tests/power_window.py tests/cases/power_window_cut.vcd --window-ns 300,\

@@ -40,20 +40,24 @@ The earlier closing attempt (flow scripts of bbd4b2e) left setup -0.034 ns on on
 pins; the ECO's refine rounds of commit e162d7a closed both (`runs/closure.rst`, probe 6 and closing run 2).
 
 **Release 1.2 is in progress and not declared.** Its goal is at most 99 mW in the peak window with every
-other figure held. Landed since release 1.1 (`runs/power.rst`, review rows P1 to P7): clock gates on every
+other figure held. Landed since release 1.1 (`runs/power.rst`, review rows P1 to P9): clock gates on every
 channel stage group, record slot, queue data group, BIST collar, event counter and channel configuration
 block (6,687 of 8,005 flops behind an enable gate, 473 before), a gated test clock branch, gates placed among
 their registers with their balancing stages behind them, shift hold cells on scan-in pins only, no write of an
-unchanged table entry, and 106 spare cell groups in the base layers. A probe with most of the gating read
-74.0 mW at the clock tree stage against 108.5 mW for release 1.1 by the same estimate (typical corner,
-placement parasitics); the sign-off figure, the timing after the ECO and every other check of the new design
-wait for its release run. That run waits for one open item: probe p2 of the committed scripts meets setup and
-hold at the clock tree stage, but on global-route parasitics its long clock nets grow about threefold and
-1,547 hold endpoints fail (down to -0.982 ns), so its hold repair did not converge and the probe was stopped.
-The cause found so far is a 3,960 um global route of the 1,050 um net from the `clk` pad to the tree's root
-buffers (1,634 um in release 1.1). The bench passes 17 of 17 on the new RTL, coverage is 100% / 99.1% and mutants are
-26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0, seen only in scan shift). The
-table below is still release 1.1's.
+unchanged table entry, 106 spare cell groups in the base layers, clock nets on Metal4 and Metal5, and three
+repeaters that lead the `clk` pad's net through the channel between the banks to the tree's roots.
+
+Probe r4 (`make signoff` with commit 473179a, from the placement of a clean clone's run) reached the final
+database. Its sign-off power is 62.69 mW in the heaviest window of its own netlist (121,000 to 129,700 ns),
+61.64 mW in release 1.1's window and 36.55 mW over the whole workload, against release 1.1's 110.43 and
+88.10 mW (typical corner, `signoff run --only power` on r4's database). It misses setup by 0.116 ns on 192
+endpoints at the ECO's own extraction: channel 0's banks are clocked 0.69 to 1.13 ns after the gated
+registers that read them (review row P9), a clock tree fix that is not made yet. Its capture mode also
+needs 561 hold cells against release 1.1's one (P4). Hold is +0.058 ns. The release run waits for the P9
+fix and a probe that meets timing through the ECO; the `[power]` window of `signoff/ddp_chip.toml` is then
+set from that netlist (`make power_window`). The bench passes 17 of 17 on the new RTL, coverage is 100% /
+99.1% and mutants are 26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0,
+seen only in scan shift). The table below is still release 1.1's; none of r4's figures is a release figure.
 
 **Release 1.1 is commit f25cd04**, the closing run's commit: SIGNOFF OPEN with only the `routing:top_layer`
 tool row open, every project check passing; not signed off while that row stands. It builds from its own
@@ -142,8 +146,9 @@ deliberately bad input.
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `early`, `cell_count`, `floorplan_check`,
 `bank_pair_drc`, `layout_image`, `backend` (clock tree, routing, the ECO stage `eco`, fill, GDS and the
 timing reports in every mode and corner), `views` and `views_bad` (the hand-off views and their read-back),
-`own_checks`, `clock_trunk_check`, and `signoff`, which rebuilds every stage, runs `signoff run` in every
-mode with `--record`, then the project's own checks and the views on the final database, and fails unless
+`own_checks`, `clock_trunk_check`, `power_window` (the heaviest 1,000 `clk` cycles of `test=workload` on
+the final netlist, for the `[power]` window), and `signoff`, which rebuilds every stage, runs `signoff run`
+in every mode with `--record`, then the project's own checks and the views on the final database, and fails unless
 every step passed. `build/` holds every result and can be a link to a cache folder.
 
 ## Layout of the repository

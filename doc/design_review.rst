@@ -363,4 +363,5 @@ recorded there.
        their readers' branches are balanced to the tree's mean. Setup misses by 0.116 ns on those 192 endpoints.
      - Open: bank clocks from leaves that match their readers, or the readers' branches balanced to their
        banks, in the clock tree stage.
-     - r4's final database (``runs/power.rst``); no fix run yet
+     - r4's final database (``runs/power.rst``); r5 tried on-time leaves only and was dropped at the tree
+       stage (banks 977 to 1,212 um from their leaves); no fix run yet

@@ -208,3 +208,12 @@ figure the run did not produce.
      - 1.128
      - ``power.rst``: 62.69 mW in its own window, 61.64 mW in release 1.1's, 36.55 mW over the whole run
        (release 1.1: 110.43 and 88.10)
+   * - probe r5: r4 with bank clocks taken only from leaves that arrive on time
+     - clock tree stage, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power.rst``: channel 0's banks reach for leaves 977 to 1,212 um away; rule dropped

@@ -240,7 +240,14 @@ far-sink repeaters, while the gated branches of their readers are balanced to th
 The bank clocks arrive 0.69 to 1.13 ns after the ``read_data`` registers in channel 0, 0.31 to 0.61 ns in
 channel 1 and 0.35 to 0.70 ns in channel 2. The read path (6.8 ns of bank access time) has no room for that.
 A fix at the cause belongs in the clock tree stage (bank clocks from leaves whose arrival matches their
-readers, or the readers' branches balanced to their banks); it has not been made or run.
+readers, or the readers' branches balanced to their banks).
+
+One such rule was tried and dropped at the clock tree stage (r5, r4's scripts with the rule, from r4's
+placement): a bank takes the nearest leaf whose output arrives within 0.15 ns of the balanced branches. Every
+leaf near rows A and B lies behind far-sink repeaters, so channel 0's banks reached for leaves 977 to 1,212 um
+away (227 to 299 um in r4), wires that the slow-net buffering would only fill with repeaters again. The run
+was stopped there and the rule not kept. What is left is to make the readers' branches follow their banks,
+or to give the south part of the register tree leaves that arrive with the rest; neither is made or run.
 
 The final database has 5,425 hold cells (release 1.1: 4,308) and 3,089 clock tree cells (2,224):
 
@@ -299,7 +306,7 @@ holds release 1.1's, to be set from the release netlist's own dump.
 Not run yet
 -----------
 
-* The clock tree fix for channel 0's bank clocks, and a probe with it through the ECO.
+* A clock tree fix for channel 0's bank clocks (review P9), and a probe with it through the ECO.
 * The release run (``make signoff`` on a clean clone) and everything that comes from it: sign-off timing in
   every mode and corner, the sign-off power in the window that ``make power_window`` finds on its netlist,
   IR and EM at the new peak, scan, BIST, LVS and DRC with the spare cells, the views and the pad map.

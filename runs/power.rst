@@ -249,6 +249,12 @@ away (227 to 299 um in r4), wires that the slow-net buffering would only fill wi
 was stopped there and the rule not kept. What is left is to make the readers' branches follow their banks,
 or to give the south part of the register tree leaves that arrive with the rest; neither is made or run.
 
+The flow's own timing reports on r4's final database (``reports/6_final_MODE_CORNER.rpt``, one session a
+view) agree: setup is missed only at the slow corner, in ``func`` and in ``bist`` (the same bank reads,
+-0.116 ns, TNS -11.49 ns); the typical corner has +2.327 ns and the fast +2.965 ns, and the test modes have
+over 10 ns. Hold is met in every mode and corner: +0.058 ns at the fast corner, +0.109 typical, +0.124 slow.
+Sign-off's own run on r4 had not ended when this was written.
+
 The final database has 5,425 hold cells (release 1.1: 4,308) and 3,089 clock tree cells (2,224):
 
 ===========================  =========================  ==================================================

@@ -247,7 +247,10 @@ placement): a bank takes the nearest leaf whose output arrives within 0.15 ns of
 leaf near rows A and B lies behind far-sink repeaters, so channel 0's banks reached for leaves 977 to 1,212 um
 away (227 to 299 um in r4), wires that the slow-net buffering would only fill with repeaters again. The run
 was stopped there and the rule not kept. What is left is to make the readers' branches follow their banks,
-or to give the south part of the register tree leaves that arrive with the rest; neither is made or run.
+or to give the south part of the register tree leaves that arrive with the rest. The first was started as
+r6 (each clock gate whose registers capture a bank's read data delayed toward that bank's clock less
+0.2 ns, from r4's placement) and stopped after 18 minutes inside that step of the tree stage, when the
+session's time ran short; it was not judged, and neither fix is in the scripts.
 
 The flow's own timing reports on r4's final database (``reports/6_final_MODE_CORNER.rpt``, one session a
 view) agree: setup is missed only at the slow corner, in ``func`` and in ``bist`` (the same bank reads,

@@ -218,7 +218,7 @@ figure the run did not produce.
      - \-
      - ``power.rst``: channel 0's banks reach for leaves 977 to 1,212 um away; rule dropped
    * - probe r6: r4 with the bank readers' gated branches delayed toward their banks
-     - clock tree stage, stopped for time inside the new step
+     - clock tree stage, stopped by a script error in the new step
      - \-
      - \-
      - \-

@@ -249,8 +249,9 @@ away (227 to 299 um in r4), wires that the slow-net buffering would only fill wi
 was stopped there and the rule not kept. What is left is to make the readers' branches follow their banks,
 or to give the south part of the register tree leaves that arrive with the rest. The first was started as
 r6 (each clock gate whose registers capture a bank's read data delayed toward that bank's clock less
-0.2 ns, from r4's placement) and stopped after 18 minutes inside that step of the tree stage, when the
-session's time ran short; it was not judged, and neither fix is in the scripts.
+0.2 ns, from r4's placement). It stopped at once in that step with a script error (the step looked up
+the capturing registers by their escaped timing names in the database, which returned no instance), and
+it was not run again for the session's time; it was not judged, and neither fix is in the scripts.
 
 The flow's own timing reports on r4's final database (``reports/6_final_MODE_CORNER.rpt``, one session a
 view) agree: setup is missed only at the slow corner, in ``func`` and in ``bist`` (the same bank reads,

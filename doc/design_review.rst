@@ -345,7 +345,8 @@ recorded there.
      - 106 spare groups of 13 cells on a 12 x 12 grid over the free rows, inputs tied, logic cells
        ``dont_touch``, flops off the chains and the tree.
      - ``make floorplan_check`` (reach 131 um against 150) and ``floorplan_check_bad`` (a missing group and a
-       group in the keep-out). Open: LVS and DRC of the release run
+       group in the keep-out); r4's sign-off ``lvs`` and ``structure`` pass with them. Open: DRC, and the
+       release run
    * - P8
      - high
      - With the gated trees the ``clk`` pad cell drives both tree roots over about 1,050 um, across two bank

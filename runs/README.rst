@@ -199,7 +199,7 @@ figure the run did not produce.
      - \-
      - ``power.rst``: the ``clk`` pad cell drives both tree roots, 0.24 ns apart on global routes
    * - power probe r4: ``make signoff`` with commit 473179a (pad clock repeaters), from r3's placement
-     - final database; its sign-off run still going when recorded
+     - final database; sign-off run: slack and electrical fail, lvs and the rest pass, drc not ended
      - -0.116 after the ECO (its own extraction; 192 endpoints, channel 0's bank reads)
      - -11.5 after the ECO
      - +0.058 after the ECO
@@ -218,11 +218,11 @@ figure the run did not produce.
      - \-
      - ``power.rst``: channel 0's banks reach for leaves 977 to 1,212 um away; rule dropped
    * - probe r6: r4 with the bank readers' gated branches delayed toward their banks
-     - clock tree stage, stopped by a script error in the new step
+     - global route (first try stopped by a script error in the new step)
+     - +0.007 at global route
      - \-
      - \-
      - \-
      - \-
      - \-
-     - \-
-     - ``power.rst``: not judged
+     - ``power.rst``: not taken past global route; rule not in the scripts

@@ -247,17 +247,32 @@ placement): a bank takes the nearest leaf whose output arrives within 0.15 ns of
 leaf near rows A and B lies behind far-sink repeaters, so channel 0's banks reached for leaves 977 to 1,212 um
 away (227 to 299 um in r4), wires that the slow-net buffering would only fill with repeaters again. The run
 was stopped there and the rule not kept. What is left is to make the readers' branches follow their banks,
-or to give the south part of the register tree leaves that arrive with the rest. The first was started as
+or to give the south part of the register tree leaves that arrive with the rest. The first was tried as
 r6 (each clock gate whose registers capture a bank's read data delayed toward that bank's clock less
 0.2 ns, from r4's placement). It stopped at once in that step with a script error (the step looked up
 the capturing registers by their escaped timing names in the database, which returned no instance), and
-it was not run again for the session's time; it was not judged, and neither fix is in the scripts.
+with the lookup mended (through the timing pins' database terms) it ran again on r4's placement. At the
+tree stage it delayed channel 0's ``read_data`` branch from 3.907 to 4.163 ns and its three collars' by 0.26
+to 0.51 ns, and channel 1's collars 0 and 1 and the queue's low collar by one or two stages (placement
+parasitics). Its global route
+started with 399 setup endpoints (r4: 452) and the repair ended at +0.007 ns (r4: -0.014), with 1,160 hold
+endpoints before repair (r4: 1,191). r6 was not taken further in this session, and the rule is not in the
+scripts: its worth shows only after the ECO, where r4's bank gaps had grown by about 0.4 ns over the tree
+stage's.
 
 The flow's own timing reports on r4's final database (``reports/6_final_MODE_CORNER.rpt``, one session a
 view) agree: setup is missed only at the slow corner, in ``func`` and in ``bist`` (the same bank reads,
 -0.116 ns, TNS -11.49 ns); the typical corner has +2.327 ns and the fast +2.965 ns, and the test modes have
 over 10 ns. Hold is met in every mode and corner: +0.058 ns at the fast corner, +0.109 typical, +0.124 slow.
-Sign-off's own run on r4 had not ended when this was written.
+Sign-off's own run on r4 (``signoff run -j 4`` inside r4's ``make signoff``, signoff 1.6d) had reported
+these groups when this was written: ``design``, ``size``, ``structure`` (with the spare cells), ``bench``,
+``antenna``, ``placement``, ``crossings``, ``grid``, ``coverage``, ``macros``, ``equiv``, ``parasitics``,
+``power`` (release 1.1's window, from the toml), ``corners``, ``exceptions``, ``clocks`` (clock slew
+included), ``constrained``, ``ir``, ``sdc``, ``gatesim`` and ``lvs`` (26 of 26, with the spare cells) pass.
+``slack`` fails on the setup above (func and bist at the slow corner, -0.11601 ns, 192 endpoints), and
+``electrical`` on one pin: the hold cell ``hold14662`` drives 302.2 fF at the slow corner against 300, in
+every mode. ``routing`` is open on the ``routing:top_layer`` tool row only, tried again here with the same
+result (the 57 bond-pad pins). ``drc``, ``rtl`` and ``mutants`` had not ended.
 
 The final database has 5,425 hold cells (release 1.1: 4,308) and 3,089 clock tree cells (2,224):
 

@@ -256,7 +256,9 @@ tree stage it delayed channel 0's ``read_data`` branch from 3.907 to 4.163 ns an
 to 0.51 ns, and channel 1's collars 0 and 1 and the queue's low collar by one or two stages (placement
 parasitics). Its global route
 started with 399 setup endpoints (r4: 452) and the repair ended at +0.007 ns (r4: -0.014), with 1,160 hold
-endpoints before repair (r4: 1,191). r6 was not taken further in this session, and the rule is not in the
+endpoints before repair (r4: 1,191), which its hold repair met with 1.1% more area (r4: 0.8%). After the
+second setup repair its own view reads +0.009 ns, while the stage's timing report gives -0.07 ns on
+channel 1's filter. r6 was not judged further in this session, and the rule is not in the
 scripts: its worth shows only after the ECO, where r4's bank gaps had grown by about 0.4 ns over the tree
 stage's.
 
@@ -272,7 +274,8 @@ included), ``constrained``, ``ir``, ``sdc``, ``gatesim`` and ``lvs`` (26 of 26, 
 ``slack`` fails on the setup above (func and bist at the slow corner, -0.11601 ns, 192 endpoints), and
 ``electrical`` on one pin: the hold cell ``hold14662`` drives 302.2 fF at the slow corner against 300, in
 every mode. ``routing`` is open on the ``routing:top_layer`` tool row only, tried again here with the same
-result (the 57 bond-pad pins). ``drc``, ``rtl`` and ``mutants`` had not ended.
+result (the 57 bond-pad pins). ``rtl`` (7 of 7) and ``mutants`` (2 of 2) passed later; ``drc`` had not
+ended when this was written.
 
 The final database has 5,425 hold cells (release 1.1: 4,308) and 3,089 clock tree cells (2,224):
 

@@ -54,7 +54,7 @@ database. Its sign-off power is 62.69 mW in the heaviest window of its own netli
 endpoints at the ECO's own extraction: channel 0's banks are clocked 0.69 to 1.13 ns after the gated
 registers that read them (review row P9), a clock tree fix that is not made yet. Its capture mode also
 needs 561 hold cells against release 1.1's one (P4). Hold is +0.058 ns. Its sign-off run had passed LVS (with the spare cells), `structure`,
-`clocks`, `ir` and the other groups it had finished, and failed `slack` on that setup and `electrical` on
+`clocks`, `ir` `rtl`, `mutants` and the other groups it had finished, and failed `slack` on that setup and `electrical` on
 one pin (a hold cell drives 302.2 fF against 300); DRC had not ended. The release run waits for the P9
 fix and a probe that meets timing through the ECO; the `[power]` window of `signoff/ddp_chip.toml` is then
 set from that netlist (`make power_window`). The bench passes 17 of 17 on the new RTL, coverage is 100% /

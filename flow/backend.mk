@@ -99,7 +99,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 # Extraction of the routed design as the sign-off does it, buffers on slow clock nets, hold
 # repair in each test mode without routing, then repair in func at every corner and an
 # incremental route of every net that the sessions touched, and antennas; then two rounds of
-# repair on the stage's own extraction (setup by sizing with a margin, slew by hand, hold),
+# repair on the stage's own extraction (setup by sizing with a margin, slew and capacitance by hand, hold),
 # each followed by its figures and extraction. Each session's figures are in
 # reports/5_3_eco.txt.
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha

@@ -297,6 +297,68 @@ proc report_bank_balance {file_name} {
   puts [exec cat $file_name]
 }
 
+# READERS FOLLOW THEIR BANKS
+# The registers that capture a bank's read data sit behind clock gates whose branches are
+# balanced to the register tree, while a bank far from the roots is clocked later. Each
+# gate whose registers read a bank gets delay stages behind it, up to the earliest clock
+# of the banks that it reads less the gap.
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [$driver getName]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[input_iterm $driver] getNet]
+  }
+  return ""
+}
+
+proc readers_follow_banks {gap cell} {
+  set targets {}
+  set readers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set bank_late [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set captures [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat]
+    foreach pin $captures {
+      set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+      if {[llength $clock_pin] != 1} {
+        continue
+      }
+      set gate [clock_gate_of [[sta::sta_to_db_pin $clock_pin] getNet]]
+      if {$gate eq ""} {
+        continue
+      }
+      set target [expr {$bank_late - $gap}]
+      if {![dict exists $targets $gate] || $target < [dict get $targets $gate]} {
+        dict set targets $gate $target
+      }
+    }
+  }
+  set lines {}
+  dict for {gate target} $targets {
+    set sinks [register_clock_pins [output_net [[ord::get_db_block] findInst $gate]]]
+    set before [mean_late_arrival $sinks]
+    if {$target - $before < 0.05} {
+      continue
+    }
+    set stages [delay_branch_to $gate $sinks $target $cell]
+    lappend lines [format "%s, %d sinks, %.3f to %.3f ns (target %.3f), %d delay stages" $gate \
+      [llength $sinks] $before [mean_late_arrival $sinks] $target $stages]
+  }
+  return $lines
+}
+
 # FANOUT LIMIT ON TREE NETS
 # A tree net with more loads than the limit gets its loads split into groups of nearby
 # pins, each behind a new buffer, so that every branch gains the same one stage.

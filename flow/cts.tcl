@@ -203,6 +203,11 @@ foreach line [buffer_clock_groups [slow_clock_groups 0.25 $trunk_pattern] sg13g2
 }
 estimate_parasitics -placement
 
+foreach line [readers_follow_banks 0.2 sg13g2_buf_4] {
+  puts "cts: bank readers $line"
+}
+estimate_parasitics -placement
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement

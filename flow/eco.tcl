@@ -626,24 +626,38 @@ proc load_eco_parasitics {} {
 # that has none, or that stays over the limit, gets a sg13g2_buf_8 beside it that drives
 # the net. The output pads' own pins stand apart, as in the sign-off's macro pin limits.
 # The limits are the libraries' own: a pin within them is left alone.
+# Capacitance goes the same way: the repair session's repair_design judged a shift hold
+# cell's new net (a sg13g2_dlygate4sd3_1 feeding a scan-in pin 590 um away) by its
+# estimate, and the extraction found 302.2 fF against the cell's 300 fF, at the ECO's own
+# extraction as at the sign-off (probe r4). A driver pin over its capacitance limit is
+# mended as a pin over its slew limit is.
 proc slew_violators {} {
+  return [dict merge [limit_violators slew] [limit_violators capacitance]]
+}
+
+proc limit_violators {kind} {
   # The sessions' own target of 1.0 ns is lifted here, so that only the cells' and the
   # banks' limits count, as in the sign-off.
   set_max_transition 100.0 [current_design]
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 4
+  if {$kind eq "slew"} {
+    report_check_types -max_slew -violators -digits 4
+  } else {
+    report_check_types -max_capacitance -violators -digits 4
+  }
   set text [sta::redirect_string_end]
   set_max_transition 1.0 [current_design]
+  set column [expr {$kind eq "slew" ? "Slew" : "Cap"}]
   set pins {}
   foreach line [split $text \n] {
     set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+    if {$line eq "" || $line eq "max $kind" || [regexp {^-+$} $line] || [regexp "^Pin\\s+Limit\\s+$column\\s+Slack\$" $line]} {
       continue
     }
     if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-      error "slew report line not understood: $line"
+      error "$kind report line not understood: $line"
     }
-    dict set pins $pin [list $limit $slew]
+    dict set pins $pin [list $limit $slew [expr {$kind eq "slew" ? "ns" : "pF"}]]
   }
   return $pins
 }
@@ -704,7 +718,7 @@ proc repair_slew_by_hand {label} {
       dict set nets [lindex $driver 0] [list [lindex $driver 1] $pin {*}$figures]
     }
     dict for {net entry} $nets {
-      lassign $entry inst_name pin limit slew
+      lassign $entry inst_name pin limit slew unit
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [string match sg13g2_IOPad* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         lappend left $pin
@@ -713,26 +727,26 @@ proc repair_slew_by_hand {label} {
       set bigger [next_drive [[$inst getMaster] getName]]
       if {$round == 0 && $bigger ne ""} {
         replace_cell $inst_name $bigger
-        lappend resized "$inst_name $bigger ($pin $slew/$limit ns)"
+        lappend resized "$inst_name $bigger ($pin $slew/$limit $unit)"
       } else {
         lassign [$inst getLocation] x y
         incr ::slew_buffer_count
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name slewbuf_$::slew_buffer_count -net_name slewbuf_net_$::slew_buffer_count
-        lappend buffered "$net ($pin $slew/$limit ns)"
+        lappend buffered "$net ($pin $slew/$limit $unit)"
       }
     }
   }
   set still {}
   dict for {pin figures} [slew_violators] {
     if {![pad_pin $pin]} {
-      lappend still "$pin [lindex $figures 1]/[lindex $figures 0] ns"
+      lappend still "$pin [lindex $figures 1]/[lindex $figures 0] [lindex $figures 2]"
     }
   }
-  record "$label: slew by hand, [llength $resized] drivers resized: $resized"
-  record "$label: slew by hand, [llength $buffered] nets buffered: $buffered"
-  record "$label: slew by hand, [llength $still] pins over the limit left: $still"
+  record "$label: slew and capacitance by hand, [llength $resized] drivers resized: $resized"
+  record "$label: slew and capacitance by hand, [llength $buffered] nets buffered: $buffered"
+  record "$label: slew and capacitance by hand, [llength $still] pins over the limit left: $still"
   return [expr {[llength $resized] + [llength $buffered]}]
 }
 

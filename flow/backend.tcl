@@ -116,8 +116,8 @@ proc register_clock_pins {net} {
 }
 
 # Leaf buffers of a tree: buffers below NET whose output reaches a register clock pin
-# directly.
-proc leaf_buffers {net} {
+# directly, or with SINKS "gates" a clock gate's clock pin.
+proc leaf_buffers {net {sinks registers}} {
   set leaves {}
   set front [list $net]
   while {[llength $front] > 0} {
@@ -135,7 +135,7 @@ proc leaf_buffers {net} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
           lappend next [output_net $inst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* $master]} {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *gcp* $master] == ($sinks eq "gates")} {
           set is_leaf 1
         }
       }
@@ -225,9 +225,9 @@ proc delay_branch_to {inst_name sinks target cell} {
 # pin that has room for one more load under the fanout limit of 8. A buffer beside the
 # leaf drives the pins, so that the leaf's own registers keep a short net and a sharp
 # edge while the bank's wire runs up to a few hundred um.
-proc attach_bank_clocks {tree_root banks cell} {
+proc attach_bank_clocks {tree_root banks cell {sinks registers}} {
   set block [ord::get_db_block]
-  set leaves [leaf_buffers [$block findNet $tree_root]]
+  set leaves [leaf_buffers [$block findNet $tree_root] $sinks]
   set attached {}
   foreach name $banks {
     set inst [$block findInst $name]
@@ -295,6 +295,46 @@ proc report_bank_balance {file_name} {
   }
   close $file
   puts [exec cat $file_name]
+}
+
+# BANKS FOLLOW THEIR READERS
+# A bank hung on the register tree took the leaf nearest to its clock pin, and near channel
+# 0's banks that leaf ended a chain of far-sink repeaters from a tree node 1,200 um away,
+# across a bank row: after the ECO (probe r7) way 2 was clocked at 5.35 ns at the slow
+# corner against 3.65 to 4.18 ns for the registers that read it, 0.95 ns later than the
+# clock tree stage's estimate, and setup missed by 0.236 ns on its reads. The banks now hang
+# on the nearest leaf of the gate tree, which clocks the readers' own gates among their
+# registers in the strip that faces the bank's pin edge and arrives about 1.5 ns ahead of
+# them, and delay stages ahead of the bank's clock buffer bring it to the mean late arrival
+# of its readers plus OFFSET.
+proc banks_follow_readers {offset cell} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set readers {}
+    foreach pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+      set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+      if {[llength $clock_pin] == 1} {
+        lappend readers [get_full_name $clock_pin]
+      }
+    }
+    if {[llength $readers] == 0} {
+      error "bank $name: no register captures its read data"
+    }
+    set readers [lsort -unique $readers]
+    set target [expr {[mean_late_arrival $readers] + $offset}]
+    set buffer [net_driver [[$inst findITerm A_CLK] getNet]]
+    set buffer_pin [iterm_name [input_iterm $buffer]]
+    set before [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set stages [delay_pin_to $buffer_pin $target $cell]
+    lappend lines [format "%s, %d readers, clock %.3f to %.3f ns (target %.3f), %d delay stages" \
+      $name [llength $readers] $before [get_property [get_pins $name/A_CLK] arrival_max_rise] $target $stages]
+  }
+  return $lines
 }
 
 # READERS FOLLOW THEIR BANKS

@@ -194,8 +194,17 @@ foreach line [balance_test_clock_muxes $latest sg13g2_buf_4] {
 }
 
 # BANK CLOCKS
-foreach line [attach_bank_clocks core_clk_regs $banks sg13g2_buf_8] {
+# Each bank hangs on the nearest leaf of the gate tree and is delayed to its readers'
+# arrival plus 0.2 ns (banks_follow_readers in flow/backend.tcl). Hung behind the register
+# tree's far-sink repeaters, channel 0's banks were clocked 1.2 to 1.7 ns after their
+# readers and drivers after the ECO (probe r7): reads missed setup by 0.236 ns, and the
+# write data paths carried two or three hold cells each for the same skew.
+foreach line [attach_bank_clocks core_clk $banks sg13g2_buf_8 gates] {
   puts "cts: bank clock [join $line {, }] um"
+}
+estimate_parasitics -placement
+foreach line [banks_follow_readers 0.2 sg13g2_buf_4] {
+  puts "cts: bank delay $line"
 }
 estimate_parasitics -placement
 foreach line [buffer_clock_groups [slow_clock_groups 0.25 $trunk_pattern] sg13g2_buf_8] {

@@ -218,11 +218,24 @@ figure the run did not produce.
      - \-
      - ``power.rst``: channel 0's banks reach for leaves 977 to 1,212 um away; rule dropped
    * - probe r6: r4 with the bank readers' gated branches delayed toward their banks
-     - global route (first try stopped by a script error in the new step)
+     - detailed route; its ECO stopped at the end of a session (first try stopped by a script error in
+       the new step)
      - +0.007 at global route
      - \-
      - \-
      - \-
+     - 0 after detailed route
      - \-
+     - ``power.rst``: carried on as r7
+   * - probe r7: ``make signoff`` with commit e185a56 (r6's rule, capacitance mended by hand in the ECO),
+       from r6's detailed route
+     - final database; sign-off run
+     - -0.236 after the ECO (its own extraction; 128 endpoints, reads of channel 0's way 2)
+     - -24.6 after the ECO
+     - +0.051 after the ECO
+     - 0
+     - 0 after the ECO's detailed routes
      - \-
-     - ``power.rst``: not taken past global route; rule not in the scripts
+     - ``power.rst``: way 2 clocked at 5.35 ns behind far-sink repeaters against readers at 4.09 to
+       4.18 ns; 62.90 mW in its own window (128,700 to 137,400 ns), 61.72 mW in release 1.1's, 36.60 mW
+       over the whole run

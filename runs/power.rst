@@ -258,9 +258,59 @@ parasitics). Its global route
 started with 399 setup endpoints (r4: 452) and the repair ended at +0.007 ns (r4: -0.014), with 1,160 hold
 endpoints before repair (r4: 1,191), which its hold repair met with 1.1% more area (r4: 0.8%). After the
 second setup repair its own view reads +0.009 ns, while the stage's timing report gives -0.07 ns on
-channel 1's filter. r6 was not judged further in this session, and the rule is not in the
-scripts: its worth shows only after the ECO, where r4's bank gaps had grown by about 0.4 ns over the tree
-stage's.
+channel 1's filter. Its worth shows only after the ECO, where r4's bank gaps had grown by about 0.4 ns
+over the tree stage's.
+
+Probe r7: readers delayed toward their banks, through the ECO
+-------------------------------------------------------------
+
+Commit e185a56 put r6's rule into the scripts (``readers_follow_banks 0.2 sg13g2_buf_4`` in
+``flow/cts.tcl``), together with one ECO change: the refine sessions' by-hand repair now reads
+``report_check_types -max_capacitance`` as well as the slew report, since r4's one electrical miss
+(``hold14662/X``, 302.2 fF against 300 fF) was already over its limit at the ECO's own extraction (a
+session on r4's ECO database lists that pin alone). r7 is a clone of e185a56 with r6's build up to the
+detailed route (the stage stamps match, so nothing before the ECO ran again), then ``make signoff`` with
+the default threads. The ECO (``reports/5_3_eco.txt``):
+
+=============================  ==============================  ==============================
+session                         r4                              r7
+=============================  ==============================  ==============================
+shift hold cells (ECO session)  612                             557
+capture hold cells (session)    511                             476
+func before repair              -1.309 ns, 262 endpoints        -1.105 ns, 216 endpoints
+func after repair               -0.139 ns, 201 endpoints        -0.256 ns, 156 endpoints
+after refine and refine2        -0.116 ns, 192 endpoints        -0.236 ns, 128 endpoints
+=============================  ==============================  ==============================
+
+No pin was over its slew or capacitance limit in either refine session. All 128 failing endpoints are
+reads of channel 0's way 2 (``read_data`` and collar 2's ``dout_q``). A session on r7's ECO database
+(slow corner, the ECO's own extraction) shows why the readers' delay did not help: way 2 hangs on a
+far-sink repeater chain from the register tree node ``clkbuf_5_18_0_core_clk_regs`` at (1,166, 2,056) um,
+1,200 um north of the bank across a bank row, and its clock arrives at 5.348 ns, against 4.398 ns at the
+tree stage, while its readers arrive at 4.09 to 4.18 ns (late; 3.65 to 3.70 ns early, as the setup
+check takes them). The three repeaters take 0.62, 0.18 and 0.54 ns
+on their routed wires. The bank clocks of channel 0 are 4.56, 4.91 and 5.35 ns (channel 1: 4.25 to 4.56,
+channel 2: 4.00 to 4.31, queue 3.93 and 4.58). The same skew costs the write side: the worst write data
+path into way 2 (from ``merge_same``, +0.188 ns) carries four hold cells of 0.61 to 0.70 ns each, put there
+for hold at a bank clocked 1.5 ns after its drivers. With read slack -0.236 and write slack +0.188 ns, no
+clock point for way 2 on the register tree meets both.
+
+Power of r7's final database (``make power_window`` figures from ``tests/power_dump.py`` and
+``tests/power_window.py`` on its netlist, then ``signoff run --only power`` at the typical corner with the
+window set in a scratch copy of the toml): the heaviest window is 128,700 to 137,400 ns (3,026.0 toggles a
+cycle, 1.546 times the whole run) and draws 62.90 mW; release 1.1's window draws 61.72 mW and the whole
+run 36.60 mW. These are r7's figures, not a release figure: r7 misses setup.
+
+Probe r8: banks follow their readers
+------------------------------------
+
+Commit 8ba397e hangs each bank on the nearest leaf of the gate tree (the tree that clocks the gates,
+whose leaves sit among the gates in the strip facing each bank's pin edge) and delays it to the mean late
+arrival of its readers plus 0.2 ns (``banks_follow_readers`` in ``flow/backend.tcl``). At the tree stage
+(placement parasitics, ``logs/5_cts.log``) the banks took leaves 25 to 289 um away, arriving at 2.33 to
+3.10 ns, and 9 to 15 delay stages each brought them to 4.20 to 4.30 ns against targets of 4.10 to 4.16 ns;
+``readers_follow_banks`` then added one stage behind each of the 15 reader gates. r8 is a clone of
+8ba397e with r7's build up to placement.
 
 The flow's own timing reports on r4's final database (``reports/6_final_MODE_CORNER.rpt``, one session a
 view) agree: setup is missed only at the slow corner, in ``func`` and in ``bist`` (the same bank reads,

@@ -362,7 +362,11 @@ recorded there.
      - In r4 the banks of channel 0 are clocked 0.69 to 1.13 ns after the gated registers that read them
        (``read_data`` and the collars' ``dout_q``), because they hang on far leaves of the register tree while
        their readers' branches are balanced to the tree's mean. Setup misses by 0.116 ns on those 192 endpoints.
-     - Open: bank clocks from leaves that match their readers, or the readers' branches balanced to their
-       banks, in the clock tree stage.
-     - r4's final database (``runs/power.rst``); r5 tried on-time leaves only and was dropped at the tree
-       stage (banks 977 to 1,212 um from their leaves); no fix run yet
+     - Each bank hangs on the nearest leaf of the gate tree and is delayed to its readers' mean arrival
+       plus 0.2 ns (``banks_follow_readers``); the readers' branches follow their banks where a bank is
+       later.
+     - r4's final database (``runs/power.rst``); r5 (on-time leaves only) dropped at the tree stage; r7
+       (readers delayed only): -0.236 ns on way 2's reads after the ECO; r8: banks 0.17 to 0.29 ns after
+       their readers at the tree stage, no bank read failing, +0.087 ns after the ECO. Open: r8's sign-off,
+       the port skew of registers on far-sink chains across bank rows (r7: 1.304 ns against 1.2), and the
+       release run

@@ -239,3 +239,24 @@ figure the run did not produce.
      - ``power.rst``: way 2 clocked at 5.35 ns behind far-sink repeaters against readers at 4.09 to
        4.18 ns; 62.90 mW in its own window (128,700 to 137,400 ns), 61.72 mW in release 1.1's, 36.60 mW
        over the whole run
+   * - probe r8: ``make signoff`` with commit 8ba397e (banks on the gate tree, delayed to their
+       readers), from r7's placement
+     - ECO ended; finish, GDS and sign-off still running when recorded
+     - +0.087 after the ECO (its own extraction)
+     - 0 after the ECO
+     - +0.061 after the ECO
+     - 0
+     - \-
+     - \-
+     - ``power.rst``: bank reads met; worst before repair a register on a far-sink chain across a bank
+       row (-1.880 ns); r7's sign-off: ``clocks`` port skew 1.304 ns on such a register, four DRC
+       spacing markers
+   * - probe r9: r8's tree stage with stray registers of the register tree moved to the gate tree
+     - clock tree stage only, 4 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power.rst``: took 12 registers while far sinks of 600 to 987 um remained; rule not kept

@@ -310,7 +310,46 @@ arrival of its readers plus 0.2 ns (``banks_follow_readers`` in ``flow/backend.t
 (placement parasitics, ``logs/5_cts.log``) the banks took leaves 25 to 289 um away, arriving at 2.33 to
 3.10 ns, and 9 to 15 delay stages each brought them to 4.20 to 4.30 ns against targets of 4.10 to 4.16 ns;
 ``readers_follow_banks`` then added one stage behind each of the 15 reader gates. r8 is a clone of
-8ba397e with r7's build up to placement.
+8ba397e with r7's build up to placement (its placement stamps match), then ``make signoff`` with the
+default threads. At the tree stage the banks stand 0.17 to 0.29 ns after their readers' mean
+(``reports/5_cts.banks.txt``), and the stage's hold repair added 2,637 cells. Global route ended its
+setup repair at +0.050 ns (r6: +0.007) from 351 endpoints (r6: 399), with 813 hold endpoints before
+repair (r6: 1,160). The ECO (``reports/5_3_eco.txt``, its own extraction):
+
+=============================  ==============================  ==============================
+session                         r7                              r8
+=============================  ==============================  ==============================
+shift hold cells                557                             482
+capture hold cells              476                             516
+func before repair              -1.105 ns, 216 endpoints        -1.880 ns, 75 endpoints
+func after repair               -0.256 ns, 156 endpoints        -0.242 ns, 17 endpoints
+after refine                    -0.236 ns, 128 endpoints        +0.028 ns, none
+after refine2                   -0.236 ns, 128 endpoints        +0.087 ns, none (hold +0.061 ns)
+=============================  ==============================  ==============================
+
+No bank read is among r8's failing endpoints before repair. The worst, -1.880 ns into
+``read_sample[2]`` of the register file, starts at ``read_addr[0]``, a register of the register tree
+that hangs on a far-sink repeater chain across a bank row: its clock arrives at 5.06 ns against 3.81 ns
+for the register it feeds, and the repeater net ``clkfar_net_758212`` carries 0.42 pF at the slow corner
+over a 583 um span (about three times the wire its span needs), a detour round the bank row. The same
+cause made r7's one ``clocks`` miss: collar 2's ``expect_q`` of channel 0, on way 2's old far-sink chain,
+arrives at 4.922 ns in shift and capture against a mean of 3.618 ns, a port skew of 1.304 ns against
+1.2. The ECO's setup repair met r8's paths, but the port skew of such registers is not repaired by it;
+whether r8 meets it shows only in its sign-off run, which had not ended when this was written.
+
+A change that takes registers more than 600 um from their register tree node off the tree and hangs
+them on the gate tree with delay stages, as the banks now are, was tried at r8's clock tree stage
+(probe r9, 4 threads, tree stage only). It took only 12 registers, while the far-sink step after it
+still found register tree groups 600 to 987 um from their nodes, so the rule did not do what it was
+written for; it was not kept, and the cause of the miss in the rule is not found yet.
+
+Sign-off of r7 (``signoff run -j 4`` inside its ``make signoff``, signoff 1.6d): SIGNOFF FAIL with 24
+groups passing. ``electrical`` passes now (37 of 37): the capacitance repair by hand took the pin that
+failed in r4. ``slack`` fails on way 2's reads (-0.23628 ns, 128 endpoints), ``clocks`` on the port skew
+above, ``routing`` on the ``top_layer`` tool row, and ``drc`` on four spacing markers: two Metal2
+(0.21 um space or notch) at (1,047.84, 1,628.15) and (2,326.98, 1,664.64) um, and two Metal4 at
+(1,538.88, 2,189.64) and (1,980.90, 1,621.81) um, not read further yet. ``lvs`` (26 of 26, spare cells
+included), ``gatesim``, ``rtl``, ``mutants``, ``power`` and the other groups pass.
 
 The flow's own timing reports on r4's final database (``reports/6_final_MODE_CORNER.rpt``, one session a
 view) agree: setup is missed only at the slow corner, in ``func`` and in ``bist`` (the same bank reads,

@@ -55,8 +55,13 @@ endpoints at the ECO's own extraction: channel 0's banks are clocked 0.69 to 1.1
 registers that read them (review row P9), a clock tree fix that is not made yet. Its capture mode also
 needs 561 hold cells against release 1.1's one (P4). Hold is +0.058 ns. Its sign-off run had passed LVS (with the spare cells), `structure`,
 `clocks`, `ir` `rtl`, `mutants` and the other groups it had finished, and failed `slack` on that setup and `electrical` on
-one pin (a hold cell drives 302.2 fF against 300); DRC had not ended. The release run waits for the P9
-fix and a probe that meets timing through the ECO; the `[power]` window of `signoff/ddp_chip.toml` is then
+one pin (a hold cell drives 302.2 fF against 300); DRC had not ended. Since then
+probe r7 (readers delayed toward their banks) ended its ECO at -0.236 ns on channel 0's way 2, whose clock
+came through far-sink repeaters across a bank row; its sign-off passed `electrical` (the capacitance pin is
+mended by hand in the ECO) and failed `slack`, `clocks` (port skew 1.304 ns against 1.2 on a register of such
+a chain) and `drc` (four spacing markers). Probe r8 (commit 8ba397e: banks on the gate tree, delayed to
+their readers) met setup and hold at the ECO's own extraction (+0.087 / +0.061 ns); its sign-off had not
+ended when this was written (`runs/power.rst`). The release run waits for a probe that passes sign-off; the `[power]` window of `signoff/ddp_chip.toml` is then
 set from that netlist (`make power_window`). The bench passes 17 of 17 on the new RTL, coverage is 100% /
 99.1% and mutants are 26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0,
 seen only in scan shift). The table below is still release 1.1's; none of r4's figures is a release figure.

@@ -241,18 +241,18 @@ figure the run did not produce.
        over the whole run
    * - probe r8: ``make signoff`` with commit 8ba397e (banks on the gate tree, delayed to their
        readers), from r7's placement
-     - ECO ended; finish, GDS and sign-off still running when recorded
-     - +0.087 after the ECO (its own extraction)
+     - final database; sign-off run: slack, clocks and electrical pass, routing and lvs fail on trunk
+       markers, drc not ended
+     - +0.087 after the ECO (its own extraction); sign-off slack passes
      - 0 after the ECO
      - +0.061 after the ECO
      - 0
      - \-
      - \-
-     - ``power.rst``: bank reads met; worst before repair a register on a far-sink chain across a bank
-       row (-1.880 ns); r7's sign-off: ``clocks`` port skew 1.304 ns on such a register, four DRC
-       spacing markers
+     - ``power.rst``: bank reads met; three router rule markers beside clock trunk nets (one short);
+       63.37 mW in its own window (121,000 to 129,700 ns), 62.33 mW in release 1.1's, 37.22 mW whole
    * - probe r9: r8's tree stage with stray registers of the register tree moved to the gate tree
-     - clock tree stage only, 4 threads
+     - clock tree stage only, 4 threads; a second form (far buffer pins taken too) stopped on EST-0104
      - \-
      - \-
      - \-

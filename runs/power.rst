@@ -335,7 +335,23 @@ over a 583 um span (about three times the wire its span needs), a detour round t
 cause made r7's one ``clocks`` miss: collar 2's ``expect_q`` of channel 0, on way 2's old far-sink chain,
 arrives at 4.922 ns in shift and capture against a mean of 3.618 ns, a port skew of 1.304 ns against
 1.2. The ECO's setup repair met r8's paths, but the port skew of such registers is not repaired by it;
-whether r8 meets it shows only in its sign-off run, which had not ended when this was written.
+r8's sign-off run (``signoff run -j 4`` inside its ``make signoff``, signoff 1.6d) had reported these
+groups when this was written: ``slack`` passes (84 of 84, every mode and corner), ``clocks`` (32 of 32,
+the port skew included), ``electrical`` (37 of 37), ``structure``, ``equiv``, ``parasitics``,
+``corners``, ``exceptions``, ``constrained``, ``sdc``, ``bench``, ``coverage`` and the rest so far pass.
+``routing`` fails beside its ``top_layer`` tool row on three router rule markers, each between a clock
+trunk net and a neighbour: Metal2 spacing at (1,942.08, 1,566.79) um (``clknet_1_1_1_core_clk``) and at
+(2,307.84, 1,645.33) um (``clknet_2_1_1_core_clk_regs``), and a Metal3 short at (1,050.73, 1,626.66) um
+between ``clknet_1_1_2_core_clk_regs`` and channel 1's ``read_data`` branch, which ``lvs`` reports as its
+one short (25 of 26). r7 has four such markers beside trunk nets (its DRC's Metal2 and Metal4 spacing),
+r4 had none. The ECO routes the other nets with the trunk wires held as special wires and writes the
+trunk back afterwards; where the markers come from is not read yet. DRC, ``gatesim``, ``rtl`` and
+``mutants`` had not reported.
+
+Power of r8's final database (same method as r7's): the heaviest window is 121,000 to 129,700 ns
+(3,282.8 toggles a cycle, 1.480 times the whole run) and draws 63.37 mW; release 1.1's window draws
+62.33 mW and the whole run 37.22 mW (release 1.1: 110.43 and 88.10 mW). The bank delay stages cost about
+0.5 mW against r7.
 
 A change that takes registers more than 600 um from their register tree node off the tree and hangs
 them on the gate tree with delay stages, as the banks now are, was tried at r8's clock tree stage

@@ -60,8 +60,10 @@ probe r7 (readers delayed toward their banks) ended its ECO at -0.236 ns on chan
 came through far-sink repeaters across a bank row; its sign-off passed `electrical` (the capacitance pin is
 mended by hand in the ECO) and failed `slack`, `clocks` (port skew 1.304 ns against 1.2 on a register of such
 a chain) and `drc` (four spacing markers). Probe r8 (commit 8ba397e: banks on the gate tree, delayed to
-their readers) met setup and hold at the ECO's own extraction (+0.087 / +0.061 ns); its sign-off had not
-ended when this was written (`runs/power.rst`). The release run waits for a probe that passes sign-off; the `[power]` window of `signoff/ddp_chip.toml` is then
+their readers) met setup and hold at the ECO's own extraction (+0.087 / +0.061 ns), and its sign-off passed
+`slack`, `clocks` and `electrical`, at 63.37 mW in its own heaviest window; it failed `routing` and `lvs` on
+three router markers beside clock trunk nets (one short), not yet mended, and its DRC had not ended
+(`runs/power.rst`). The release run waits for a probe that passes sign-off; the `[power]` window of `signoff/ddp_chip.toml` is then
 set from that netlist (`make power_window`). The bench passes 17 of 17 on the new RTL, coverage is 100% /
 99.1% and mutants are 26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0,
 seen only in scan shift). The table below is still release 1.1's; none of r4's figures is a release figure.

@@ -107,9 +107,21 @@ proc hold_trunk_wires {} {
     $saved append $wire
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [wire_shapes $wire]
+    # A via of the held wire also goes in as plain boxes on its metal layers: held as a via
+    # alone, its landing pads were not seen by the router, which ran other nets' wires over
+    # the trunk's pin via stacks (probe r8: a Metal3 short and two Metal2 spacing markers, each
+    # at a trunk buffer's via stack; r7: four such markers).
     foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {
-        odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            odb::dbSBox_create $swire $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
+          }
+        }
       } else {
         odb::dbSBox_create $swire {*}$shape NONE
       }

@@ -260,3 +260,13 @@ figure the run did not produce.
      - \-
      - \-
      - ``power.rst``: took 12 registers while far sinks of 600 to 987 um remained; rule not kept
+   * - probe r10: ``make signoff`` with commit 40c7435 (held trunk vias as metal boxes in the ECO), from
+       r8's detailed route
+     - ECO started; not ended when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power.rst``: r8's router markers all sit at trunk via stacks

@@ -345,8 +345,16 @@ trunk net and a neighbour: Metal2 spacing at (1,942.08, 1,566.79) um (``clknet_1
 between ``clknet_1_1_2_core_clk_regs`` and channel 1's ``read_data`` branch, which ``lvs`` reports as its
 one short (25 of 26). r7 has four such markers beside trunk nets (its DRC's Metal2 and Metal4 spacing),
 r4 had none. The ECO routes the other nets with the trunk wires held as special wires and writes the
-trunk back afterwards; where the markers come from is not read yet. DRC, ``gatesim``, ``rtl`` and
-``mutants`` had not reported.
+trunk back afterwards. Read on r8's databases: each marker sits at a trunk buffer's pin via stack
+(``clkbuf_1_1_2_core_clk_regs`` at (1,051.20, 1,626.66) um, ``clknet_1_1_1_core_clk`` at (1,942.08,
+1,567.44) um, ``clknet_2_1_1_core_clk_regs`` at (2,307.84, 1,645.98) um). The main route kept channel 1's
+``read_data`` branch 0.64 um south of the first; the ECO's route ran it at 1,626.56 to 1,626.76 um,
+straight over the via's Metal3 pad. The held trunk vias were given to the router as via boxes alone,
+and it did not keep clear of their pads. Commit 40c7435 adds each held via's metal boxes as plain
+special-wire boxes (tried on r8's routed database: the pads are among the held shapes, and the wires
+written back equal the held ones). Probe r10 (a clone of 40c7435 with r8's build up to the detailed
+route) runs the ECO and sign-off again; it had not ended when this was written. DRC, ``gatesim``,
+``rtl`` and ``mutants`` of r8 had not reported either.
 
 Power of r8's final database (same method as r7's): the heaviest window is 121,000 to 129,700 ns
 (3,282.8 toggles a cycle, 1.480 times the whole run) and draws 63.37 mW; release 1.1's window draws

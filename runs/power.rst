@@ -353,8 +353,9 @@ straight over the via's Metal3 pad. The held trunk vias were given to the router
 and it did not keep clear of their pads. Commit 40c7435 adds each held via's metal boxes as plain
 special-wire boxes (tried on r8's routed database: the pads are among the held shapes, and the wires
 written back equal the held ones). Probe r10 (a clone of 40c7435 with r8's build up to the detailed
-route) runs the ECO and sign-off again; it had not ended when this was written. DRC, ``gatesim``,
-``rtl`` and ``mutants`` of r8 had not reported either.
+route) runs the ECO and sign-off again; it had not ended when this was written. r8's sign-off later
+passed ``power``, ``ir``, ``rtl`` (7 of 7), ``gatesim`` (24 of 24) and ``mutants`` (2 of 2); its DRC had
+not reported.
 
 Power of r8's final database (same method as r7's): the heaviest window is 121,000 to 129,700 ns
 (3,282.8 toggles a cycle, 1.480 times the whole run) and draws 63.37 mW; release 1.1's window draws

@@ -160,11 +160,13 @@ reason = "scan flops replace the functional ones and the chains are stitched aft
 # The grid is judged at peak workload, so power is averaged over the heaviest 1,000 clk cycles
 # of the line-rate stream and not over the whole run, whose reset, table sweep and SPI set-up
 # leave the core idle. The 8.7 us window spans many periods of the slowest resonance of package
-# and die supply, so its mean current is a static load. tests/power_window.py found the window
-# in the net toggles of the workload on the synthesized and the final netlist. It must be run
-# again when the case program or the bench's timing changes.
+# and die supply, so its mean current is a static load. tests/power_window.py (make
+# power_window) found the window in the net toggles of the workload on the final netlists of
+# the probe runs r4 and r8 of this release's RTL (runs/power.rst); release 1.1's window was
+# 77,900 to 86,600 ns, before the channel logic's clock gates moved the heaviest stretch. It
+# must be run again when the RTL, the case program or the bench's timing changes.
 [power]
 workload = "test=workload"
 mode = "func"
-from_ns = 77900
-to_ns = 86600
+from_ns = 121000
+to_ns = 129700

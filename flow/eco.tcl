@@ -95,6 +95,39 @@ proc wire_shapes {wire} {
   return [lsort -unique $shapes]
 }
 
+# The patches of a wire (its RECT entries: the router's minimum-area and pin access patches),
+# as {layer x0 y0 x1 y1}. dbWirePathItr, which wire_shapes reads, passes over them.
+proc wire_patches {wire} {
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set x 0
+  set y 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      # The rectangle's four offsets from the last point follow the entry.
+      set entry [$decoder getJunctionId]
+      set offsets {}
+      for {set i 0} {$i < 4} {incr i} {
+        lappend offsets [$wire getData [expr {$entry + $i}]]
+      }
+      lassign $offsets x1 y1 x2 y2
+      lappend patches [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return [lsort -unique $patches]
+}
+
 proc hold_trunk_wires {} {
   set block [ord::get_db_block]
   set ::held_trunk {}
@@ -126,6 +159,14 @@ proc hold_trunk_wires {} {
         odb::dbSBox_create $swire {*}$shape NONE
       }
     }
+    # The wire's patches go in too. Left out, they were not seen by the router either, and
+    # the ECO's routes ran over the patches beside the trunk buffers' pin via stacks (probe
+    # r10: a Metal3 short and three Metal2 spacing markers, each on such a patch).
+    set patches [wire_patches $wire]
+    foreach patch $patches {
+      odb::dbSBox_create $swire {*}$patch NONE
+    }
+    lappend shapes {*}$patches
     # The router reads a special net's guides too, and stops on them (DRT-0218), so they
     # are taken off for the route and given back after it: a trunk net that a later round
     # frees is routed from them.
@@ -160,7 +201,7 @@ proc release_trunk_wires {} {
     set wire [odb::dbWire_create $net]
     $wire append $saved
     odb::dbWire_destroy $saved
-    if {[wire_shapes $wire] ne $shapes} {
+    if {[concat [wire_shapes $wire] [wire_patches $wire]] ne $shapes} {
       error "trunk net $name: the wire written back differs from the held one"
     }
     $net clearGuides
@@ -190,7 +231,7 @@ proc legalize_changed {snapshot margin} {
     if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
       continue
     }
-    foreach shape [wire_shapes $wire] {
+    foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
         if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {
@@ -358,7 +399,7 @@ proc free_trunk_near {insts margin} {
       continue
     }
     set near 0
-    foreach shape [wire_shapes $wire] {
+    foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
         if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} {

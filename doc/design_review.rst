@@ -367,6 +367,20 @@ recorded there.
        later.
      - r4's final database (``runs/power.rst``); r5 (on-time leaves only) dropped at the tree stage; r7
        (readers delayed only): -0.236 ns on way 2's reads after the ECO; r8: banks 0.17 to 0.29 ns after
-       their readers at the tree stage, no bank read failing, +0.087 ns after the ECO. Open: r8's sign-off,
-       the port skew of registers on far-sink chains across bank rows (r7: 1.304 ns against 1.2), and the
-       release run
+       their readers at the tree stage, no bank read failing, +0.087 ns after the ECO; r8's sign-off
+       passes ``slack`` (84 of 84) and ``clocks`` (32 of 32, port skew included), r10's ECO ends at +0.088
+       ns. Open: the release run, and the port skew of registers on far-sink chains across bank rows
+       (r7: 1.304 ns against 1.2; met in r8 without a fix at its cause)
+   * - P10
+     - high
+     - The ECO holds the clock trunk as special wires while it routes other nets, but the special wires
+       lacked the trunk's patches (the router's minimum-area and pin access rectangles), which the path
+       iterator does not return. Other nets ran over them, and the written-back trunk then gave a Metal3
+       short and Metal2 spacing markers at trunk buffers' pin via stacks (r7: four, r8: three, r10: four;
+       ``routing`` and ``lvs`` fail).
+     - The held special wire carries each patch as a box (``wire_patches`` in ``flow/eco.tcl``), the
+       written-back wire is compared with its patches, and the legalization blockages read them too.
+     - r10's final database: each marker on a patch, and so are r7's four DRC markers on r7's
+       (``runs/power.rst``); the hold and write-back on r10's
+       detailed route: 2,452 boxes on 43 nets, no wire changed. Open: probe r11's ``routing``, ``lvs`` and
+       ``drc``, and the release run

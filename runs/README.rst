@@ -262,11 +262,31 @@ figure the run did not produce.
      - ``power.rst``: took 12 registers while far sinks of 600 to 987 um remained; rule not kept
    * - probe r10: ``make signoff`` with commit 40c7435 (held trunk vias as metal boxes in the ECO), from
        r8's detailed route
-     - ECO started; not ended when recorded
+     - final database; ``signoff run --only routing``: fails on four markers, each on a trunk wire's patch
+     - +0.088 after the ECO (its own extraction)
+     - 0 after the ECO
+     - +0.061 after the ECO
+     - 0
+     - \-
+     - \-
+     - ``power.rst``: the held trunk lacked its 233 patches; 63.37 mW in the window of 121,000 to
+       129,700 ns, 62.33 mW in release 1.1's, 37.22 mW whole
+   * - first release attempt: ``make signoff`` on a clean clone of commit 135e0e8
+     - stopped in the ECO, once r10 showed the markers that its scripts leave
      - \-
      - \-
      - \-
      - \-
      - \-
      - \-
-     - ``power.rst``: r8's router markers all sit at trunk via stacks
+     - ``power.rst``: placement and tree stage reports equal r8's
+   * - probe r11: commit 45e7d61 (trunk patches held in the ECO), from r10's detailed route, then
+       ``signoff run --only routing,lvs,drc``
+     - running when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power.rst``

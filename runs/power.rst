@@ -445,10 +445,56 @@ is taken by the gate that ``test_mode`` enables.
 These are probe figures: r4 misses setup, and the ``[power]`` window of ``signoff/ddp_chip.toml`` still
 holds release 1.1's, to be set from the release netlist's own dump.
 
+Probe r10 and the first release attempt
+---------------------------------------
+
+Probe r10 is a clone of commit 40c7435 (held trunk vias also given to the router as metal boxes) with
+r8's build up to the detailed route, its stamps matching. Its ECO (``reports/5_3_eco.txt``) repeated r8's
+sessions to the antenna rounds (482 shift and 516 capture hold cells, -1.880 ns before the func repair, 35
+and then 4 nets over the antenna ratio) and ended at +0.088 ns setup and +0.061 ns hold after refine2
+(r8: +0.087 / +0.061; after refine -0.002 ns on one endpoint, r8 +0.028). ``signoff run --only routing``
+on its final database (signoff 1.6d) still failed, on four markers where r8 had three: Metal2 spacing
+beside ``clknet_1_1_1_core_clk`` at (1,942.08, 1,566.79) um, beside ``clknet_2_1_1_core_clk_regs`` at
+(2,307.84, 1,645.33) um and beside the pad repeater net ``core_clk_pad_28141`` at (1,400.16, 1,641.97) um,
+and the Metal3 short between ``clknet_1_1_2_core_clk_regs`` and channel 1's ``read_data`` branch at
+(1,050.67, 1,626.66) um. So the held via boxes were not the cause.
+
+Read on r10's final database with the wire decoder: the 43 trunk nets carry 233 patches (the router's
+RECT entries for minimum area and pin access), and each marker lies on one of them, for instance the
+Metal3 patch of ``clknet_1_1_2_core_clk_regs`` from (1,050.63, 1,626.56) to (1,051.20, 1,626.76) um
+beside its buffer's pin via stack. The same reading of r7's final database puts each of r7's four DRC
+spacing markers (Metal2 and Metal4) on a trunk patch as well. The ECO's ``wire_shapes`` reads a wire with the path iterator, which
+passes over such patches, so the special wire that held a trunk net during the ECO's routes had none of
+them; the router ran other nets over them, and writing the trunk back brought them back under those
+nets. Commit 45e7d61 adds a decoder of the patches (``wire_patches`` in ``flow/eco.tcl``), puts them
+into the held special wire, compares them when the wire is written back, and lets the legalization
+blockages and the freeing of trunk nets beside changed cells read them too. Holding and writing back
+the trunk of r10's detailed route with it gave 2,452 special boxes on the 43 nets and no changed wire.
+Probe r11 (a clone of 45e7d61 with r10's build up to the detailed route) runs the ECO, the GDS and the
+``routing``, ``lvs`` and ``drc`` groups with it.
+
+Power of r10's final database (``make power_window`` and ``signoff run --only power`` as for r8): the
+heaviest window is again 121,000 to 129,700 ns (3,282.8 toggles a cycle, 1.480 times the whole run,
+1.020 times the busy stretch from 66,400 to 172,000 ns), the window that commit 135e0e8 wrote into the
+``[power]`` table of ``signoff/ddp_chip.toml``; it draws 63.37 mW, release 1.1's window 62.33 mW and the
+whole run 37.22 mW, r8's figures to the hundredth. By group in that window (``flow/power_breakdown.py``
+on r8's final database and sign-off instance power): clock tree 20.77 mW (leaves 9.85, inner tree 8.31,
+root and trunk 0.76, register root delay stages 0.73, delay stages behind gates 0.59, clock gates 0.37,
+bank clock buffers 0.14, test clock muxes 0.01), registers 15.99 (each channel's gated registers 3.1),
+banks 14.07, pads 9.47, repair buffers 1.59 (6,654 cells), combinational 1.29, hold cells 0.19. Its
+hold cells by session (``flow/hold_cells.py`` on r8's final database): func 3,506 (2,167 functional, 972
+scan-in, 367 bank pins), shift 545 (322 scan-in, 197 functional, 26 bank pins), capture 568 (564
+functional, 4 scan-in).
+
+The first release attempt was ``make signoff`` on a clean clone of commit 135e0e8 (scripts of 40c7435,
+the new ``[power]`` window), started with the default threads. It reproduced r8 exactly as far as it was
+compared (the placement and tree stage reports are byte for byte r8's), and it was stopped in its ECO
+once r10 had shown the markers that the same scripts leave, since it could only have ended in SIGNOFF
+FAIL on ``routing`` and ``lvs``.
+
 Not run yet
 -----------
 
-* A clock tree fix for channel 0's bank clocks (review P9), and a probe with it through the ECO.
-* The release run (``make signoff`` on a clean clone) and everything that comes from it: sign-off timing in
-  every mode and corner, the sign-off power in the window that ``make power_window`` finds on its netlist,
-  IR and EM at the new peak, scan, BIST, LVS and DRC with the spare cells, the views and the pad map.
+* The release run (``make signoff`` on a clean clone) with the patch fix, and everything that comes from it:
+  sign-off timing in every mode and corner, the sign-off power in its window (``make power_window`` on its
+  netlist), IR and EM at the new peak, scan, BIST, LVS and DRC with the spare cells, the views and the pad map.

@@ -62,9 +62,13 @@ mended by hand in the ECO) and failed `slack`, `clocks` (port skew 1.304 ns agai
 a chain) and `drc` (four spacing markers). Probe r8 (commit 8ba397e: banks on the gate tree, delayed to
 their readers) met setup and hold at the ECO's own extraction (+0.087 / +0.061 ns), and its sign-off passed
 `slack`, `clocks` and `electrical`, at 63.37 mW in its own heaviest window; it failed `routing` and `lvs` on
-three router markers beside clock trunk nets (one short), not yet mended, and its DRC had not ended
-(`runs/power.rst`). The release run waits for a probe that passes sign-off; the `[power]` window of `signoff/ddp_chip.toml` is then
-set from that netlist (`make power_window`). The bench passes 17 of 17 on the new RTL, coverage is 100% /
+three router markers beside clock trunk nets (one short), and its DRC had not ended (`runs/power.rst`).
+Probe r10's four markers (r8's three among them) and r7's four all lie on the trunk wires' patches, which the ECO did not
+hold while it routed other nets (review row P10); commit 45e7d61 holds them, and probe r11 is judging it
+(`routing`, `lvs`, `drc`). A first release attempt on commit 135e0e8 was stopped in its ECO, since its
+scripts leave the same markers. The `[power]` window of `signoff/ddp_chip.toml` is now the heaviest window
+that `make power_window` finds on r4's, r8's and r10's final netlists, 121,000 to 129,700 ns (63.37 mW on
+r10's database). The release run waits for a probe that passes sign-off. The bench passes 17 of 17 on the new RTL, coverage is 100% /
 99.1% and mutants are 26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0,
 seen only in scan shift). The table below is still release 1.1's; none of r4's figures is a release figure.
 

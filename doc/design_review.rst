@@ -382,5 +382,6 @@ recorded there.
        written-back wire is compared with its patches, and the legalization blockages read them too.
      - r10's final database: each marker on a patch, and so are r7's four DRC markers on r7's
        (``runs/power.rst``); the hold and write-back on r10's
-       detailed route: 2,452 boxes on 43 nets, no wire changed. Open: probe r11's ``routing``, ``lvs`` and
-       ``drc``, and the release run
+       detailed route: 2,452 boxes on 43 nets, no wire changed; probe r11 (the same cells): ``routing``
+       open on the ``top_layer`` tool row alone, no marker and no short. Open: r11's ``lvs`` and ``drc``,
+       and the release run

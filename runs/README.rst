@@ -262,7 +262,8 @@ figure the run did not produce.
      - ``power.rst``: took 12 registers while far sinks of 600 to 987 um remained; rule not kept
    * - probe r10: ``make signoff`` with commit 40c7435 (held trunk vias as metal boxes in the ECO), from
        r8's detailed route
-     - final database; ``signoff run --only routing``: fails on four markers, each on a trunk wire's patch
+     - final database; sign-off run: every group but ``routing`` and ``lvs`` passes (``drc`` not ended);
+       those two fail on four markers and a short, each on a trunk wire's patch
      - +0.088 after the ECO (its own extraction)
      - 0 after the ECO
      - +0.061 after the ECO
@@ -281,12 +282,13 @@ figure the run did not produce.
      - \-
      - ``power.rst``: placement and tree stage reports equal r8's
    * - probe r11: commit 45e7d61 (trunk patches held in the ECO), from r10's detailed route, then
-       ``signoff run --only routing,lvs,drc``
-     - running when recorded
+       ``signoff run --only routing`` and ``--only routing,lvs,drc``
+     - final database; ``routing`` open on the ``top_layer`` tool row alone; ``lvs`` and ``drc`` not
+       ended when recorded
+     - +0.088 after the ECO (its own extraction)
+     - 0 after the ECO
+     - +0.061 after the ECO
+     - 0
+     - no router marker
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - ``power.rst``
+     - ``power.rst``: the same cells as r10, without its markers

@@ -492,6 +492,33 @@ compared (the placement and tree stage reports are byte for byte r8's), and it w
 once r10 had shown the markers that the same scripts leave, since it could only have ended in SIGNOFF
 FAIL on ``routing`` and ``lvs``.
 
+Probe r11: the trunk's patches held
+-----------------------------------
+
+Probe r11 is a clone of commit 45e7d61 with r10's build up to the detailed route. Its ECO made the same
+cells as r10's, session by session (482 shift and 516 capture hold cells, 35 and 4 nets over the antenna
+ratio, -0.239 ns after the func repair, -0.002 ns after refine, +0.088 ns setup and +0.061 ns hold after
+refine2, ``reports/5_3_eco.txt``). ``signoff run --only routing`` on its final database (signoff 1.6d,
+2 jobs) passes every item but the ``top_layer`` tool row: the router rule check's violation file is
+empty and there is no short, where r10 had four markers and a short. ``lvs`` and ``drc`` (``signoff run
+--only routing,lvs,drc``, 3 jobs) had not reported when this was written.
+
+Sign-off of r10 (``signoff run -j 4`` inside its ``make signoff``, signoff 1.6d, same cells as r11):
+``design``, ``size``, ``structure``, ``placement``, ``antenna``, ``crossings``, ``coverage``, ``grid``,
+``bench`` (17 of 17), ``parasitics``, ``electrical`` (37 of 37), ``slack`` (84 of 84), ``corners``,
+``power`` (5 of 5, in the new window), ``macros``, ``equiv``, ``rtl`` (7 of 7), ``ir``, ``exceptions``,
+``clocks`` (32 of 32), ``constrained``, ``sdc``, ``gatesim`` (24 of 24) and ``mutants`` pass; ``routing``
+and ``lvs`` (25 of 26) fail on the markers and the short that r11 no longer has. The project's own checks
+on r10's final database (``make signoff_checks`` in a scratch clone, with a partial sign-off run of
+``design``, ``size``, ``power`` and ``ir`` beside them) passed: four-state, netlist BIST with and without
+the stuck bit (BIST done after 48.8 us, ``BIST_RESULT_7`` reads ``0x80000064`` with the fault), the routed
+floorplan check (chains of 2,001, 2,001, 2,000 and 2,000 flops, 106 spare groups, every logic row point
+within 133.8 um of one), the clock trunk check (43 trunk nets), the views and their bad inputs, and EM at
+1.25 times the new peak (worst Metal1 cell pin 0.314 mA/um, 52% of the derated limit of 0.600; Metal1
+rails 0.255; release 1.1: 0.569 and 0.400). The scan shift check could not run there, because r10's
+copied build lacked the chain report of its placement stage, which a clean run writes; it has not been
+run on a 1.2 netlist yet.
+
 Not run yet
 -----------
 

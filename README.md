@@ -64,11 +64,16 @@ their readers) met setup and hold at the ECO's own extraction (+0.087 / +0.061 n
 `slack`, `clocks` and `electrical`, at 63.37 mW in its own heaviest window; it failed `routing` and `lvs` on
 three router markers beside clock trunk nets (one short), and its DRC had not ended (`runs/power.rst`).
 Probe r10's four markers (r8's three among them) and r7's four all lie on the trunk wires' patches, which the ECO did not
-hold while it routed other nets (review row P10); commit 45e7d61 holds them, and probe r11 is judging it
-(`routing`, `lvs`, `drc`). A first release attempt on commit 135e0e8 was stopped in its ECO, since its
-scripts leave the same markers. The `[power]` window of `signoff/ddp_chip.toml` is now the heaviest window
+hold while it routed other nets (review row P10); commit 45e7d61 holds them. Probe r11 (45e7d61, from r10's
+detailed route, the same cells) has no router marker and no short: `routing` is open on the `top_layer` tool
+row alone, and its `lvs` and `drc` had not reported when this was written. r10's sign-off passed every other
+group it finished (`slack`, `clocks`, `electrical`, `power`, `ir`, `rtl`, `gatesim`, `mutants` among them),
+and the own checks on r10's database passed (four-state, netlist BIST, floorplan, clock trunk, views, EM at
+52% of the derated limit). A first release attempt on commit 135e0e8 was stopped in its ECO, since its
+scripts leave the same markers; `make signoff` now runs the own checks and the views beside the sign-off run.
+The `[power]` window of `signoff/ddp_chip.toml` is now the heaviest window
 that `make power_window` finds on r4's, r8's and r10's final netlists, 121,000 to 129,700 ns (63.37 mW on
-r10's database). The release run waits for a probe that passes sign-off. The bench passes 17 of 17 on the new RTL, coverage is 100% /
+r10's database). The release run (`make signoff` on a clean clone of the scripts that r11 judged) is next; it takes about six hours. The bench passes 17 of 17 on the new RTL, coverage is 100% /
 99.1% and mutants are 26 of 30 and 16 of 20 (the new survivor is a clock gate's test enable stuck at 0,
 seen only in scan shift). The table below is still release 1.1's; none of r4's figures is a release figure.
 
@@ -161,7 +166,7 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `early`, `cell
 timing reports in every mode and corner), `views` and `views_bad` (the hand-off views and their read-back),
 `own_checks`, `clock_trunk_check`, `power_window` (the heaviest 1,000 `clk` cycles of `test=workload` on
 the final netlist, for the `[power]` window), and `signoff`, which rebuilds every stage, runs `signoff run`
-in every mode with `--record`, then the project's own checks and the views on the final database, and fails unless
+in every mode with `--record` and, beside it, the project's own checks and the views on the final database, and fails unless
 every step passed. `build/` holds every result and can be a link to a cache folder.
 
 ## Layout of the repository

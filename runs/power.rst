@@ -515,9 +515,11 @@ the stuck bit (BIST done after 48.8 us, ``BIST_RESULT_7`` reads ``0x80000064`` w
 floorplan check (chains of 2,001, 2,001, 2,000 and 2,000 flops, 106 spare groups, every logic row point
 within 133.8 um of one), the clock trunk check (43 trunk nets), the views and their bad inputs, and EM at
 1.25 times the new peak (worst Metal1 cell pin 0.314 mA/um, 52% of the derated limit of 0.600; Metal1
-rails 0.255; release 1.1: 0.569 and 0.400). The scan shift check could not run there, because r10's
-copied build lacked the chain report of its placement stage, which a clean run writes; it has not been
-run on a 1.2 netlist yet.
+rails 0.255; release 1.1: 0.569 and 0.400). The scan shift check could not run in that pass, because r10's
+copied build lacked the chain report of its placement stage, which a clean run writes; with the report
+of the first release attempt's placement (the same placement) it passed afterwards on r10's netlist
+(``make scan_shift scan_shift_cut scan_shift_swap``): 201, 201, 202 and 202 bits checked on the four
+chains, none wrong, and both bad inputs fail.
 
 Not run yet
 -----------

@@ -262,13 +262,13 @@ figure the run did not produce.
      - ``power.rst``: took 12 registers while far sinks of 600 to 987 um remained; rule not kept
    * - probe r10: ``make signoff`` with commit 40c7435 (held trunk vias as metal boxes in the ECO), from
        r8's detailed route
-     - final database; sign-off run: every group but ``routing`` and ``lvs`` passes (``drc`` not ended);
-       those two fail on four markers and a short, each on a trunk wire's patch
-     - +0.088 after the ECO (its own extraction)
+     - final database; sign-off run: 25 groups pass; ``routing``, ``lvs`` and ``drc`` fail on four
+       markers and a short, each on a trunk wire's patch
+     - +0.088 after the ECO (its own extraction); sign-off +0.107
      - 0 after the ECO
-     - +0.061 after the ECO
+     - +0.061 after the ECO; sign-off +0.061
      - 0
-     - \-
+     - 3 (M2.b, on trunk patches)
      - \-
      - ``power.rst``: the held trunk lacked its 233 patches; 63.37 mW in the window of 121,000 to
        129,700 ns, 62.33 mW in release 1.1's, 37.22 mW whole

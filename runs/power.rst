@@ -508,7 +508,10 @@ Sign-off of r10 (``signoff run -j 4`` inside its ``make signoff``, signoff 1.6d,
 ``bench`` (17 of 17), ``parasitics``, ``electrical`` (37 of 37), ``slack`` (84 of 84), ``corners``,
 ``power`` (5 of 5, in the new window), ``macros``, ``equiv``, ``rtl`` (7 of 7), ``ir``, ``exceptions``,
 ``clocks`` (32 of 32), ``constrained``, ``sdc``, ``gatesim`` (24 of 24) and ``mutants`` pass; ``routing``
-and ``lvs`` (25 of 26) fail on the markers and the short that r11 no longer has. The project's own checks
+and ``lvs`` (25 of 26) fail on the markers and the short that r11 no longer has, and ``drc`` (the kit's
+deck with fill) fails on three M2.b spacing markers at (1,400.10, 1,641.97), (1,942.02, 1,566.78) and
+(2,307.84, 1,645.33) um, the same trunk patches, and on nothing else. Its sign-off slack is +0.107 ns
+setup and +0.061 ns hold; its verdict SIGNOFF FAIL with 25 groups passing. The project's own checks
 on r10's final database (``make signoff_checks`` in a scratch clone, with a partial sign-off run of
 ``design``, ``size``, ``power`` and ``ir`` beside them) passed: four-state, netlist BIST with and without
 the stuck bit (BIST done after 48.8 us, ``BIST_RESULT_7`` reads ``0x80000064`` with the fault), the routed

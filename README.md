@@ -66,8 +66,9 @@ three router markers beside clock trunk nets (one short), and its DRC had not en
 Probe r10's four markers (r8's three among them) and r7's four all lie on the trunk wires' patches, which the ECO did not
 hold while it routed other nets (review row P10); commit 45e7d61 holds them. Probe r11 (45e7d61, from r10's
 detailed route, the same cells) has no router marker and no short: `routing` is open on the `top_layer` tool
-row alone, and its `lvs` and `drc` had not reported when this was written. r10's sign-off passed every other
-group it finished (`slack`, `clocks`, `electrical`, `power`, `ir`, `rtl`, `gatesim`, `mutants` among them),
+row alone, and its `lvs` and `drc` had not reported when this was written. r10's sign-off (+0.107 ns setup, +0.061 ns
+hold) failed `routing`, `lvs` and `drc` on those patches alone (three M2.b markers in the kit's deck) and passed every other
+group (`slack`, `clocks`, `electrical`, `power`, `ir`, `rtl`, `gatesim`, `mutants` among them),
 and the own checks on r10's database passed (four-state, netlist BIST, floorplan, clock trunk, views, EM at
 52% of the derated limit). A first release attempt on commit 135e0e8 was stopped in its ECO, since its
 scripts leave the same markers; `make signoff` now runs the own checks and the views beside the sign-off run.

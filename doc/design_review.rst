@@ -6,7 +6,8 @@ plan alone. Each finding below has a failing case that was worked through the pl
 the test or run that covers it. Bench runs are the ``+test=`` runs of ``tb/ddp_chip_tb.sv`` (``tb/README.rst``
 lists what each one checks). A finding whose covering run has not been made yet is marked open. "The
 closing run" is ``make signoff`` on a clean clone of commit f25cd04 (``runs/closure.rst``, closing run 2),
-SIGNOFF OPEN with only the ``routing:top_layer`` tool row open.
+SIGNOFF OPEN with only the ``routing:top_layer`` tool row open. "The release 1.2 run" is ``make signoff``
+on a clean clone of commit cb05348 (``runs/power.rst``, section "Release 1.2 run"), whose sign-off run had passed every group but ``drc``, ``rtl`` and ``mutants``, not yet reported, with ``routing`` open on the tool row alone, when this was written.
 
 First review
 ------------
@@ -228,7 +229,7 @@ through against the third full pass's paths before the change.
        long nets to them.
      - electrical check of closure pass p7 (``runs/closure.rst``): every bank pin's slew is met at every
        corner. Since commit 7cf4084 each buffer takes at most 8 pins, and the closing run has no slew,
-       capacitance or fanout miss
+       capacitance or fanout miss; the release 1.2 run: ``electrical`` 37 of 37
    * - C8
      - high
      - The ECO runs in several sessions. Nets that the clock and hold sessions create have no wires or
@@ -238,7 +239,8 @@ through against the third full pass's paths before the change.
      - The repair session makes those nets again so that its router knows them, and repairs antennas
        after its own detailed route. The last session only checks, with a stop on any unrouted signal net.
      - ECO of closure pass p7: no signal net open, antenna check passed. The trunk nets that p7 left open
-       are row C9; the closing run routes every net without an open or a marker
+       are row C9; the closing run routes every net without an open or a marker, and so does the release 1.2
+       run (``routing`` open on the tool row alone, ``lvs`` 26 of 26)
    * - C9
      - high
      - The ECO's detailed routes re-route clock trunk nets, which carry the ``clock_trunk`` rule, and leave
@@ -293,7 +295,8 @@ recorded there.
        only 473 of 8,005 flops sit behind an enable gate.
      - The breakdown by group, ``flow/power_breakdown.py`` on the sign-off's instance power, chooses the fixes
        below.
-     - release 1.1 rebuilt from a clean clone of e0989cc: 110.43 mW, the same figure as the closing run
+     - release 1.1 rebuilt from a clean clone of e0989cc: 110.43 mW, the same figure as the closing run;
+       the same breakdown on the release 1.2 run's database (``runs/power.rst``)
    * - P2
      - high
      - A channel's data registers take a new value at most once in two cycles but are clocked in every cycle
@@ -304,8 +307,8 @@ recorded there.
      - bench 17 of 17, coverage and mutants (26 of 30, 16 of 20); p1: registers 36.6 to 18.2 mW and clock
        tree 36.6 to 21.7 mW at the clock tree stage (estimates); p2: gated branches within 3.80 to 4.18 ns
        at the slow corner; r4's final database: registers 36.76 to 15.99 mW and clock tree 38.21 to 20.12 mW
-       in sign-off power (each in its own window). Open: r4 misses setup by 0.116 ns on channel 0's bank
-       reads (P9), and the release run
+       in sign-off power (each in its own window); the release 1.2 run: registers 15.99 mW (6,687 flops
+       gated, 9.99 mW) and clock tree 20.77 mW in 63.37 mW, bench 17 of 17, ``equiv`` 6 of 6
    * - P3
      - low
      - The delay stages in front of each test clock mux's test input are driven by ``clk`` and toggle in
@@ -313,7 +316,8 @@ recorded there.
      - One clock gate enabled by ``test_mode`` feeds the four test inputs, and the muxes are balanced with
        ``test_mode`` held high.
      - p1: 11 stages, none toggling in the window; hold in shift and capture at p2's clock tree stage; r4's final
-       database: no delay stage ahead of the muxes, the muxes 0.01 mW. Capture hold: see P4
+       database: no delay stage ahead of the muxes, the muxes 0.01 mW; the same in the release 1.2 run, and
+       hold met in shift and capture at every corner (+0.061 ns at the fast corner). Capture hold cells: see P4
    * - P4
      - medium
      - The shift sessions put hold cells on functional paths: 492 of the ECO's 686 test mode cells drive
@@ -323,7 +327,9 @@ recorded there.
        their mode in their names.
      - p2's clock tree stage: 55 of 68 shift cells on scan-in pins, the rest on plain flops and bank pins;
        ``flow/hold_cells.py``. r4's final database: shift 670 cells, 404 of them on scan-in pins; but capture
-       561 (release 1.1: 1), from far register tree leaves against the test clock muxes. Open
+       561 (release 1.1: 1), from far register tree leaves against the test clock muxes. The release 1.2
+       run: shift 545 (322 scan-in, 197 functional, 26 bank pins), capture 568 (564 functional). Open:
+       capture's hold cells, a known limit of release 1.2
    * - P5
      - low
      - 7,288 placement buffers draw 2.73 mW, 1.2 mW of it on three enables that select 192-bit load muxes
@@ -331,22 +337,22 @@ recorded there.
      - The clock gates replace those muxes. Nets that do not toggle in operation (``scan_en``, resets, BIST,
        configuration) keep their trees.
      - p1: placement buffers 1.20 mW (estimate), no net above 0.1 mW; r4's final database: 6,667 repair
-       buffers, 1.56 mW (release 1.1: 7,288, 2.73 mW)
+       buffers, 1.56 mW (release 1.1: 7,288, 2.73 mW); the release 1.2 run: 6,654, 1.59 mW
    * - P6
      - low
      - A same-track hit that neither raises the peak nor confirms writes its entry back unchanged, at 80 pJ
        a way.
      - Such a way is not written. The decision uses merge registers alone.
-     - bench 17 of 17 and mutants; r4's final database: banks 14.07 mW in its window (release 1.1: 22.88).
-       Open: the release run
+     - bench 17 of 17 and mutants; r4's final database: banks 14.07 mW in its window (release 1.1: 22.88);
+       the release 1.2 run: 14.07 mW
    * - P7
      - medium
      - A metal-only ECO after tapeout has no cells in the base layers to use.
      - 106 spare groups of 13 cells on a 12 x 12 grid over the free rows, inputs tied, logic cells
        ``dont_touch``, flops off the chains and the tree.
      - ``make floorplan_check`` (reach 131 um against 150) and ``floorplan_check_bad`` (a missing group and a
-       group in the keep-out); r4's sign-off ``lvs`` and ``structure`` pass with them. Open: DRC, and the
-       release run
+       group in the keep-out); r4's sign-off ``lvs`` and ``structure`` pass with them; the release 1.2 run:
+       ``floorplan_check_final`` (106 groups, reach 133.8 um), ``structure``, ``lvs`` 26 of 26; its DRC had not reported when this was written
    * - P8
      - high
      - With the gated trees the ``clk`` pad cell drives both tree roots over about 1,050 um, across two bank
@@ -356,7 +362,8 @@ recorded there.
      - Clock nets route on Metal4 and Metal5, and three ``sg13g2_buf_16`` repeaters on the trunk rule lead
        the pad's net through the channel between the banks.
      - r4 against r3 at global route (``runs/power.rst``): roots at 0.88 ns, equal within 1 ps; setup -0.014 ns,
-       1,191 hold endpoints. ``make clock_trunk_check`` counts the repeaters' nets as trunk nets
+       1,191 hold endpoints. ``make clock_trunk_check`` counts the repeaters' nets as trunk nets (43 trunk
+       nets in the release 1.2 run, passing)
    * - P9
      - high
      - In r4 the banks of channel 0 are clocked 0.69 to 1.13 ns after the gated registers that read them
@@ -369,8 +376,9 @@ recorded there.
        (readers delayed only): -0.236 ns on way 2's reads after the ECO; r8: banks 0.17 to 0.29 ns after
        their readers at the tree stage, no bank read failing, +0.087 ns after the ECO; r8's sign-off
        passes ``slack`` (84 of 84) and ``clocks`` (32 of 32, port skew included), r10's ECO ends at +0.088
-       ns. Open: the release run, and the port skew of registers on far-sink chains across bank rows
-       (r7: 1.304 ns against 1.2; met in r8 without a fix at its cause)
+       ns; the release 1.2 run: +0.087 ns after the ECO, sign-off +0.099 ns. Open: the port skew of registers on
+       far-sink chains across bank rows (r7: 1.304 ns against 1.2; met in r8 and the release 1.2 run, ``clocks`` 32 of 32,
+       without a fix at its cause), a known limit of release 1.2
    * - P10
      - high
      - The ECO holds the clock trunk as special wires while it routes other nets, but the special wires
@@ -383,5 +391,5 @@ recorded there.
      - r10's final database: each marker on a patch, and so are r7's four DRC markers on r7's
        (``runs/power.rst``); the hold and write-back on r10's
        detailed route: 2,452 boxes on 43 nets, no wire changed; probe r11 (the same cells): ``routing``
-       open on the ``top_layer`` tool row alone, no marker and no short. Open: r11's ``lvs`` and ``drc``,
-       and the release run
+       open on the ``top_layer`` tool row alone, no marker and no short (its ``lvs`` and ``drc`` stopped
+       unreported at the end of a session); the release 1.2 run: ``routing`` open on the tool row alone, no marker and no short, ``lvs`` 26 of 26; its ``drc`` had not reported when this was written

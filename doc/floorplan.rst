@@ -203,7 +203,8 @@ repairs, and legalizes them with the rest.
   over a bank, in a halo, in a back-to-back gap or in the keep-out. The channels between the
   banks carry only a soft blockage and may hold a group.
 * The rule gives 106 groups, and every point of the logic rows lies within 131 um of a group's
-  centre after legalization. The floorplan check holds this to 150 um.
+  centre after legalization, and within 133.8 um on the release 1.2 run's final database
+  (``make floorplan_check_final``). The floorplan check holds this to 150 um.
 * A group has 13 cells on three rows, 20.6 um wide: one each of ``sg13g2_nand2_1``,
   ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_1``, ``mux2_1`` and ``buf_1``, two
   ``sg13g2_sdfrbp_1`` flops, and four tie cells.
@@ -222,7 +223,8 @@ repairs, and legalizes them with the rest.
   four chains keep 2001, 2001, 2000 and 2000 flops.
 
 The cost below is from ``reports/spare_cells.txt`` of ``make place`` on the release 1.1 RTL
-(commit f25cd04) with these placement scripts. Leakage is the sum of each cell's
+(commit f25cd04) with these placement scripts; the release 1.2 run's report gives the same
+figures. Leakage is the sum of each cell's
 ``cell_leakage_power`` in the typical Liberty (1.20 V, 25 C).
 
 ====================  ======  ==========  ============

@@ -127,7 +127,7 @@ and all six VSS pads as the only sources.
      - 6: west 13, north 13, east 14, south 1, 3 and 5
      - 1.2 V
      - 1.08 V to 1.32 V
-     - 91.9 mA in all, about 15.3 mA a pad (estimate below)
+     - 52.8 mA in all, about 8.8 mA a pad (estimate below)
    * - ``VSS``
      - 6: west 14, north 10, east 11, south 2, 4 and 6
      - 0 V
@@ -144,10 +144,13 @@ and all six VSS pads as the only sources.
      -
      - as ``IOVDD``
 
-The core current is the power of the heaviest window of the testbench workload on the release database
-(``signoff run`` at the typical corner, ``runs/ir_em.rst``): 110.3 mW, which is 91.9 mA at 1.2 V. The share
-of each pad assumes an even split over the six pads. It rests on the banks' typical-only model and is an
-estimate. The average over the whole workload is lower (77.9 mW on the third full pass).
+The core current is the power of the heaviest window of the testbench workload on the release 1.2
+database (121,000 to 129,700 ns; ``signoff run`` at the typical corner in the release 1.2 run,
+``runs/power.rst``): 63.37 mW, which is 52.8 mA at 1.2 V. It includes the pad cells' own 9.47 mW, which
+the drop analysis leaves out (``runs/ir_em.rst``). The share of each pad assumes an even split over the six
+pads. It rests on the banks' typical-only model and on activity without cell delays, and is an estimate.
+The average over the whole workload is lower (37.22 mW in the same run's database; release 1.1: 110.43 mW
+in its window and 88.10 mW over the whole workload).
 
 The I/O current is an estimate from the board loads, not from a run. ``rpt_clk`` drives 10 pF at 57.5 MHz,
 which is 1.9 mA at 3.3 V. Each of the 17 report data and valid pins changes at most once a beat, at most
@@ -372,18 +375,18 @@ no supply pad lies within 250 um of the corner along either side.
 Known limits
 ------------
 
-Release 1.0 is not signed off. What is open stands in ``signoff/pending``, as judged by the release
-run on closure pass p7 (``runs/closure.rst``):
+Release 1.2 is not signed off while the ``routing:top_layer`` row of ``signoff/pending`` stands. The release
+1.2 run (``make signoff`` on a clean clone of commit cb05348, ``runs/power.rst``) had passed every sign-off group but ``drc``, ``rtl`` and ``mutants``, which had not reported when this was written, with that row alone open:
 
-- Setup misses by up to 0.49 ns at the slow corner on 43 endpoints in func and bist, on nets that the
-  router took round a bank row and on channel 0's bank reads. Hold misses by up to 0.066 ns at the
-  fast corner on 81 endpoints in every mode.
-- Nine clock trunk nets are open in the layout, with 21 routing rule markers on them, which the ECO's
-  detailed routes left. LVS and the parasitics check fail on the same nets.
-- Forty BIST input buffers at the bank edges drive 16 pins each, against the cell library's fanout
-  limit of 8. The slew at every bank pin is met.
-- At 1.25 times peak power, three Metal1 cell pin segments next to the report queue's banks carry up to
-  109% of 60% of the DC current limit. Every wire and via of the grid is under it.
-- The SPEF and func SDC views fail their read-back on the open trunk nets.
-- The signal-layer check counts the bond pads' TopMetal2 pins as signal wires above Metal5.
-- Power, IR and EM figures rest on a typical-corner analysis and are estimates.
+- The signal-layer check counts the bond pads' TopMetal2 pins as signal wires above Metal5. No signal
+  wire or via lies above Metal5 (``make floorplan_check_final`` in the same run).
+- Power, IR and EM figures rest on a typical-corner analysis, with the banks' typical-only models and
+  activity from a simulation without cell delays (glitch power left out), and are estimates. The
+  pads' own current is left out of the drop analysis.
+- The test modes need 1,113 hold cells (shift 545, capture 568) against release 1.1's 686: capture hold
+  comes from far register tree leaves against the test clock muxes, and some shift cells sit on driver
+  nets that also feed functional paths. Every hold check is met.
+- Registers on far-sink repeater chains across bank rows have the least port skew margin
+  (met in the release 1.2 run's ``clocks`` group against 1.2 ns in shift and capture).
+- The spare cell groups are in the base layers, but no metal-only ECO has been carried out with them.
+- The equivalence of RTL and netlist rests on random cycles for part of the compare points (158 of 27,045 on probe r10's netlist).

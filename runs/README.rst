@@ -283,8 +283,8 @@ figure the run did not produce.
      - ``power.rst``: placement and tree stage reports equal r8's
    * - probe r11: commit 45e7d61 (trunk patches held in the ECO), from r10's detailed route, then
        ``signoff run --only routing`` and ``--only routing,lvs,drc``
-     - final database; ``routing`` open on the ``top_layer`` tool row alone; ``lvs`` and ``drc`` not
-       ended when recorded
+     - final database; ``routing`` open on the ``top_layer`` tool row alone; ``lvs`` and ``drc`` stopped
+       by the end of the session, unreported
      - +0.088 after the ECO (its own extraction)
      - 0 after the ECO
      - +0.061 after the ECO
@@ -292,3 +292,14 @@ figure the run did not produce.
      - no router marker
      - \-
      - ``power.rst``: the same cells as r10, without its markers
+   * - release 1.2 run: ``make signoff`` on a clean clone of commit cb05348 (``build/`` empty, default
+       threads)
+     - routed, filled, sealed GDS; ``signoff run`` in every mode; own checks and views: passed; sign-off run: 23 groups pass and routing is open on the tool row; drc, rtl and mutants not ended when recorded
+     - +0.087 after the ECO (its own extraction); flow +0.099; sign-off +0.099
+     - 0
+     - +0.061 after the ECO; sign-off +0.061
+     - 0
+     - no router marker; kit deck not ended when recorded
+     - 1.117
+     - ``power.rst``: 63.37 mW in its own heaviest window (121,000 to 129,700 ns), 62.33 mW in release
+       1.1's, 37.22 mW whole (release 1.1: 110.43 and 88.10); ``ir_em.rst``, ``bist_scan.rst``

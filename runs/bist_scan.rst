@@ -1,9 +1,10 @@
 BIST and scan on the final netlist
 ==================================
 
-Both runs are the project's own checks in the release run (``make signoff`` at commit d3a50b6), on the
-netlist written from the final database of release 1.0, closure pass p7 (``runs/closure.rst``), with the
-cells' Liberty models and the banks' simulation models.
+Both runs are the project's own checks in the release 1.2 run (``make signoff`` on a clean clone of
+commit cb05348, ``runs/power.rst``), on the netlist written from its final database, with the cells'
+Liberty models and the banks' simulation models. They ran beside the run's ``signoff run``. Release 1.1's
+closing run gave the same chain lengths and BIST figures (``runs/closure.rst``).
 
 Scan shift
 ----------
@@ -20,9 +21,10 @@ chain    length  bits checked  wrong
 3        2,000   202           0
 =======  ======  ============  =====
 
-The chains differ by one flop. They are 27 or 28 flops longer than on p5, which was built from the RTL
-before commit 1f8566c. Its bad inputs, a cut link and a plain flop swapped into chain 1, fail as they must
-(``make own_bad_inputs``).
+The chains differ by one flop; the 212 spare flops are on none of them (``make floorplan_check_final``
+in the same run). The bad inputs, a cut link in chain 2 (90 wrong bits from edge 2,001) and a plain flop
+swapped into chain 1 (100 wrong bits from edge 2,002), fail as they must (``make own_bad_inputs`` in the
+same run).
 
 Memory BIST
 -----------
@@ -31,4 +33,4 @@ Memory BIST
 ``BIST_RESULT`` registers. On the clean netlist BIST is done 48.8 us after the start, and every result
 reads ``0x0``. With one bit of ``u_ch2.u_way1`` held stuck (macro 7 in the result order, address 100, bit
 3), ``BIST_RESULT_7`` reads ``0x80000064``: the fail flag and address 100, and every other result stays
-``0x0``. A run that expects a pass on the faulty netlist fails, as it must.
+``0x0``. A run that expects a pass on the faulty netlist fails, as it must, with two errors.

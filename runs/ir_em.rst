@@ -7,15 +7,53 @@ drop under 2% per rail and the current density under 60% of the technology LEF's
 via, both at 1.25 times the power of the peak workload. The sign-off's ``ir`` check judges the drop at the
 workload's own power against 1.6%, which is the same bound because a static drop is linear in the current.
 
-Peak workload is the ``[power]`` window of ``signoff/ddp_chip.toml``, 77,900 to 86,600 ns of
-``test=workload``. ``tests/power_window.py`` found it as the heaviest 1,000 ``clk`` cycles of the final
-netlist's toggles (5,991.6 toggles per cycle, 1.294 times the whole run).
+Peak workload is the ``[power]`` window of ``signoff/ddp_chip.toml``, 121,000 to 129,700 ns of
+``test=workload`` since release 1.2. ``tests/power_window.py`` found it as the heaviest 1,000 ``clk`` cycles
+of the release 1.2 run's final netlist (3,282.8 toggles per cycle, 1.480 times the whole run). Release 1.1's
+window was 77,900 to 86,600 ns (5,991.6 toggles per cycle, 1.294 times the whole run on its netlist); the
+sections from the closing run down judged that window.
+
+Release 1.2 run
+---------------
+
+The release 1.2 run (``make signoff`` on a clean clone of commit cb05348, ``runs/power.rst``) judged the new
+window on its final database, with the grid of release 1.1 (TopMetal1 straps every 50.4 um a net). The EM
+check is ``tests/em_check.py`` on that run's current files.
+
+=======================================  ========================================  ===============================
+figure                                   release 1.2 run                           release 1.1 (closing run)
+=======================================  ========================================  ===============================
+power in the window (typical corner)     63.37 mW (internal 42.93, switching 20.42)  110.4 mW (internal 82.7,
+                                                                                   switching 27.7)
+worst static drop, VDD                   3.10 mV, 0.259%, at ``load_slew3717``     7.63 mV, 0.636%
+                                         (1782.7, 2034.1) um
+worst static drop, VSS                   3.18 mV, 0.265%, at                       6.12 mV, 0.510%
+                                         ``clkbuf_5_19_0_core_clk_regs``
+                                         (1169.7, 2052.2) um
+drop at 1.25 times, VDD / VSS            0.324% / 0.331% (scaled by hand, limit    0.795% / 0.638%
+                                         2%)
+worst current density at 1.25 times      0.314 mA/um on a Metal1 cell pin, 52% of  0.569 mA/um on a Metal1 cell
+                                         the derated limit (0.600), VDD at         pin (95%)
+                                         (1667.7, 1610.2) um
+worst Metal1 wire at 1.25 times          0.255 mA/um, 42%                          0.400 mA/um (67%)
+worst via at 1.25 times                  Via1 to Via4 0.011 mA/cut (5%), TopVia1   Via1 to Via4 0.038 mA/cut
+                                         0.088 mA/cut (10%), TopVia2 0.332 mA/cut  (16%), TopVia1 0.158 (19%),
+                                         (6%)                                      TopVia2 0.654 (11%)
+=======================================  ========================================  ===============================
+
+The mean drop over the cells', banks' and pads' supply pins is 1.62 mV on VDD and 2.01 mV on VSS
+(``tests/ir_map.py``); the solver's own average over every grid node is 1.74 mV and 2.13 mV. The drop
+falls with the power, to 41% of release 1.1's on VDD and 52% on VSS; the worst VDD node lies in the same
+cell row as release 1.1's (y = 2,034.1 um), and the worst VSS node is no longer beside the report queue's
+banks. The maps ``runs/ir_drop_vdd.png`` and
+``runs/ir_drop_vss.png`` are of this run (``tests/ir_map.py`` on its ``ir/*.voltage.csv``, scale 0 to
+3.18 mV). ``tests/em_check.py`` on the run's current files, run by hand while the sign-off run went on (the run's own ``em_check`` step follows the sign-off run): ``EM CHECK PASS``, nothing over its limit. Every figure here is an estimate, for the reasons below.
 
 Closing run
 -----------
 
 The closing run (``make signoff`` on a clean clone, flow scripts of commit bbd4b2e, ``runs/closure.rst``)
-judged the same window on a grid with TopMetal1 straps every 50.4 um a net (75.6 um before). The EM check
+judged release 1.1's window on a grid with TopMetal1 straps every 50.4 um a net (75.6 um before). The EM check
 is ``tests/em_check.py`` on that run's current files (the ``em_check`` step of ``make signoff``, and the
 same script run by hand on them while the views were built, with the same result).
 
@@ -33,8 +71,8 @@ worst via at 1.25 times                  Via1 to Via4 0.038 mA/cut (16%), TopVia
                                          TopVia2 0.654 mA/cut (11%)
 =======================================  ===================================================
 
-``EM CHECK PASS``. The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are now of this run
-(``tests/ir_map.py`` on its ``ir/*.voltage.csv``). The shorter rail segments took the worst pin from 107
+``EM CHECK PASS``. The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` were of this run
+until the release 1.2 run replaced them. The shorter rail segments took the worst pin from 107
 to 95% and the worst rail from 70 to 67%, less than the third that the pitch suggests, because the worst
 pin lies close to a stack in both grids. The release run's three pins carried rail current, not their own
 cells' (both cells have no internal or switching power in the sign-off power run). These figures are
@@ -59,8 +97,8 @@ worst Metal1 wire at 1.25 times          0.422 mA/um, 70% of the derated limit
 worst via at 1.25 times                  TopVia2 0.705 mA/cut, 12% of its derated limit
 =======================================  ===================================================
 
-The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are now of this run (``make ir_map`` on its
-``ir/*.voltage.csv``). ``tests/em_check.py`` failed in this run: three Metal1 cell pin segments are over
+The maps ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` were of this run (``make ir_map`` on its
+``ir/*.voltage.csv``) until the closing run replaced them. ``tests/em_check.py`` failed in this run: three Metal1 cell pin segments are over
 the derated limit, at 107 to 109%, two of them on VSS at (2030.1, 1614.1) um and one on VDD at (2060.7,
 1610.1) um, next to the report queue's banks at the east end of row D, where the VSS drop is also worst.
 Every wire, via and strap is under its limit. The cells on those pins were not identified in this run.
@@ -184,8 +222,8 @@ own average over every grid node is 3.39 mV on VDD and 3.99 mV on VSS.
      - ``clkbuf_7_102_0_core_clk_regs`` at (1991.96, 1636.44), below row D's east banks
 
 At 1.25 times both rails reach a third of the 2% limit. The drop is highest in the cell rows that run along
-a bank's edge and lowest next to the pads. The maps below are of the release run, not of this one: they show the worst node in each 10 um bin on a
-common scale from 0 to the release run's worst drop, and mark the worst node with a cross. Grey bins hold no node, such as the
+a bank's edge and lowest next to the pads. The maps below are of the release 1.2 run, not of this one: they show the worst node in each 10 um bin on a
+common scale from 0 to that run's worst drop, and mark the worst node with a cross. Grey bins hold no node, such as the
 banks and the blocked east part of row B.
 
 .. image:: ir_drop_vdd.png

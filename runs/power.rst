@@ -4,8 +4,10 @@ Peak power
 Release 1.1 draws 110.4 mW in the peak-workload window (77,900 to 86,600 ns of ``test=workload``, the
 ``[power]`` table of ``signoff/ddp_chip.toml``) at the typical corner. The target of release 1.2 is 99 mW at
 most, with every other figure held. This record gives the breakdown that the fixes were chosen from, the fixes
-and the probes that judged them. The release run that gives the sign-off figure of the new design has not been
-made yet.
+and the probes that judged them. The release 1.2 run at the end gives the sign-off figure of the new
+design: 63.37 mW in the heaviest window of its own netlist (121,000 to 129,700 ns), 62.33 mW in release
+1.1's window and 37.22 mW over the whole workload, against release 1.1's 110.43 and 88.10 mW (typical
+corner, estimates).
 
 How the figures were made
 -------------------------
@@ -501,7 +503,8 @@ ratio, -0.239 ns after the func repair, -0.002 ns after refine, +0.088 ns setup 
 refine2, ``reports/5_3_eco.txt``). ``signoff run --only routing`` on its final database (signoff 1.6d,
 2 jobs) passes every item but the ``top_layer`` tool row: the router rule check's violation file is
 empty and there is no short, where r10 had four markers and a short. ``lvs`` and ``drc`` (``signoff run
---only routing,lvs,drc``, 3 jobs) had not reported when this was written.
+--only routing,lvs,drc``, 3 jobs) were stopped by the end of the session before they reported, so r11
+has no LVS or DRC result; the release 1.2 run below judges both.
 
 Sign-off of r10 (``signoff run -j 4`` inside its ``make signoff``, signoff 1.6d, same cells as r11):
 ``design``, ``size``, ``structure``, ``placement``, ``antenna``, ``crossings``, ``coverage``, ``grid``,
@@ -524,9 +527,114 @@ of the first release attempt's placement (the same placement) it passed afterwar
 (``make scan_shift scan_shift_cut scan_shift_swap``): 201, 201, 202 and 202 bits checked on the four
 chains, none wrong, and both bad inputs fail.
 
-Not run yet
------------
+Release 1.2 run
+---------------
 
-* The release run (``make signoff`` on a clean clone) with the patch fix, and everything that comes from it:
-  sign-off timing in every mode and corner, the sign-off power in its window (``make power_window`` on its
-  netlist), IR and EM at the new peak, scan, BIST, LVS and DRC with the spare cells, the views and the pad map.
+The release 1.2 run is ``make signoff`` on a clean clone of commit cb05348 (``build/`` empty, the
+committed scripts: the ECO of commit 45e7d61 and the sign-off target of 736a9b3; nothing run by hand or
+with ``make -o``; the default thread counts, 4 up to placement and for the sign-off run, 8 for the tree,
+the routes and the ECO; signoff 1.6d). It started at 00:30 UTC. The final database was written at 04:03,
+the sealed, filled GDS at 04:30, the timing reports in every mode and corner at 04:47, and the sign-off
+run with the own checks and the views beside it had not ended when this was written (``drc``, ``rtl`` and ``mutants`` outstanding).
+
+Its placement and tree stage reports equal r10's byte for byte (r10 carried r8's build). Its ECO
+(``reports/5_3_eco.txt``) made the same test mode cells as r8, r10 and r11, and its func sessions ended
+where r8's did, 3 ps and 30 ps away from r10's and r11's after the repair and the first refine round
+(the cause of that difference was not traced; the routed databases differ, r10's being a copy of r8's):
+
+.. code-block:: text
+
+   shift after: setup 10.266 ns (tns 0.000), hold 0.037 ns (tns 0.000), 0 setup and 0 hold endpoints, 482 hold cells
+   capture before: setup 10.266 ns (tns 0.000), hold -0.809 ns (tns -16.877), 0 setup and 149 hold endpoints
+   capture after: setup 10.266 ns (tns 0.000), hold 0.038 ns (tns 0.000), 0 setup and 0 hold endpoints, 516 hold cells
+   func before: setup -1.880 ns (tns -20.923), hold 0.070 ns (tns 0.000), 75 setup and 0 hold endpoints
+   func repair: 78 electrical and setup cells, 26 hold cells, 1003 cells of the test mode sessions, 1867 nets routed again
+   antenna round 1: 86 diodes on 35 nets, 0 trunk wires that the global route removed written back:
+   antenna round 2: 11 diodes on 4 nets, 0 trunk wires that the global route removed written back:
+   func after: setup -0.242 ns (tns -2.295), hold 0.061 ns (tns 0.000), 17 setup and 0 hold endpoints
+   func refine: 33 cells added or resized, 0 setup cells, 0 slew buffers, 0 hold cells, 81 nets routed again
+   func after: setup 0.028 ns (tns 0.000), hold 0.061 ns (tns 0.000), 0 setup and 0 hold endpoints
+   func refine2: 1 cells added or resized, 0 setup cells, 0 slew buffers, 0 hold cells, 2 nets routed again
+   func after: setup 0.087 ns (tns 0.000), hold 0.061 ns (tns 0.000), 0 setup and 0 hold endpoints
+
+Every session held the 43 trunk nets and wrote them back with none routed by the router. Final database
+(``reports/6_final.summary.txt``): 63,424 standard cells, 1.117 mm2, utilization 53.4%, 4,619 hold cells,
+3,235 clock tree cells, 364 antenna diodes, no antenna pin violation. Flow timing on it, one corner a
+session (``timing 6_final`` logs): setup +0.099 ns at the slow corner in func and bist (+2.315 typical,
++2.958 fast); hold +0.061 ns at the fast corner, +0.095 typical and +0.120 slow, in every mode; recovery
+at least +0.550 ns and removal at least +0.124 ns (func and bist at the slow corner, shift and capture at
+the slow corner).
+
+Hold cells by session and pin kind (``flow/hold_cells.py`` on the final database): func 3,506 (2,167
+functional, 972 scan-in, 367 bank pins), shift 545 (322 scan-in, 197 functional, 26 bank pins), capture
+568 (564 functional, 4 scan-in). Release 1.1 had 686 test mode cells (685 in shift, 1 in capture), 492 of them on functional ``D`` paths
+or the logic ahead of them. The release run has 1,113: shift has 545 and puts 322 of them on scan-in
+pins, but capture needs 568, nearly all on functional paths, from far register tree leaves against the
+test clock muxes (review row P4 stays open).
+
+Power. The commands of ``make power_window`` (``tests/power_dump.py`` and ``tests/power_window.py``) on
+the run's final database, in a scratch clone at the release commit, found the heaviest 1,000 ``clk``
+cycles of ``test=workload`` at 121,000 to 129,700 ns (3,282.8 toggles a cycle, 1.480 times the whole run,
+1.020 times the busy stretch from 66,400 to 172,000 ns): the window that ``signoff/ddp_chip.toml``
+already holds, so the run's own ``power`` group judged it. ``signoff run --only power`` on the run's final
+database, with the window set in scratch copies of ``signoff/ddp_chip.toml``, gave the other two
+(typical corner, estimates):
+
+=====================================  ==============  ==============
+window                                 release 1.1     release 1.2
+=====================================  ==============  ==============
+its own heaviest window                110.43 mW       63.37 mW (121,000 to 129,700 ns)
+release 1.1's, 77,900 to 86,600 ns     110.43 mW       62.33 mW
+whole run, 0 to 234,000 ns             88.10 mW        37.22 mW
+=====================================  ==============  ==============
+
+By group in the window (``flow/power_breakdown.py`` on the run's final database and the sign-off run's
+instance power, 63.37 mW over 237,353 instances, none missing from the database), beside release 1.1's
+rebuild (table at the top of this record):
+
+=====================================================  ==============  ====================
+group                                                  release 1.1     release 1.2 run
+=====================================================  ==============  ====================
+clock tree, leaf buffers                               19.92           9.85 (1,739 cells)
+clock tree, inner buffers                              17.32           8.31 (1,702)
+clock tree, root and trunk                             0.47            0.76 (39)
+test clock mux delay stages                            0.16            none (muxes 0.01)
+delay stages of the register root and behind gates     0.15            1.32 (650)
+clock gates, bank clock buffers, slow-net buffers      0.18            0.52 (108)
+registers on the free clock                            36.76           5.99 (1,530)
+registers on an enable gate                            0.00            9.99 (6,687)
+banks                                                  22.88           14.07 (11)
+pads                                                   7.97            9.47 (77)
+repair buffers of placement                            2.73            1.59 (6,654)
+combinational logic                                    1.76            1.29
+hold cells                                             0.11            0.19 (4,619)
+total                                                  110.43          63.37
+=====================================================  ==============  ====================
+
+The free-clock registers include the 212 spare flops. Clock tree and registers draw 36.8 mW of 63.4
+(58%; release 1.1: 75 of 110.4, 68%). These are estimates: typical corner only, the banks' typical-only
+models, activity without cell delays.
+
+Sign-off run
+~~~~~~~~~~~~
+
+At the time of writing, the sign-off run (``signoff run -j 4 --record``) had passed ``design``, ``size``,
+``structure``, ``placement``, ``antenna``, ``bench`` (17 of 17), ``crossings``, ``grid``, ``power`` (5 of 5, 63.37
+mW), ``macros``, ``equiv``, ``parasitics``, ``electrical`` (37 of 37), ``gatesim`` (24 of 24), ``slack`` (84 of
+84), ``corners``, ``coverage``, ``ir``, ``exceptions``, ``clocks`` (32 of 32), ``constrained``, ``sdc`` and
+``lvs`` (26 of 26, with the spare cells), and ``routing`` was open on the ``top_layer`` tool row alone
+(5 of 6; the router rule check without a marker or a short). ``drc``, ``rtl`` and ``mutants`` were still
+waiting for or holding its four job slots. Its timing (``timing/*/*/sta.tsv``): setup +0.099 ns at the
+slow corner in func and bist, hold +0.061 ns at the fast corner and +0.120 ns at the slow one in every
+mode, recovery +0.550 ns and removal +0.124 ns at the least, the flow's figures to the ps.
+
+Own checks and views, beside the sign-off run, all passed: scan shift through chains of 2,001, 2,001, 2,000
+and 2,000 flops with no wrong bit, four-state, netlist BIST with and without the stuck bit
+(``runs/bist_scan.rst``), every bad input, ``floorplan_check_final`` (106 spare groups, worst reach 133.8 um,
+spares off the chains and the tree), ``clock_trunk_check`` (43 trunk nets) and its bad input, and
+``views`` (GDS, LEF and Liberty, netlists with and without supplies, SPEF and SDC of each mode; 93 model
+arcs against flat timing, the largest clocked difference -0.337 ns on ``spi_miso`` at 5 pF) with
+``views_bad``. The pad map from the final database (``flow/pad_map.tcl`` with ``PAD_MAP_DB``) equals the
+table in ``doc/integration.rst`` row for row. ``tests/em_check.py`` on the run's current files, run by
+hand while the sign-off run went on, passes at 52% of the derated limit at most (``runs/ir_em.rst``); the
+run's own ``em_check`` step follows the sign-off run. The layout picture ``runs/6_final.png`` is this run's.

@@ -7,7 +7,7 @@ the test or run that covers it. Bench runs are the ``+test=`` runs of ``tb/ddp_c
 lists what each one checks). A finding whose covering run has not been made yet is marked open. "The
 closing run" is ``make signoff`` on a clean clone of commit f25cd04 (``runs/closure.rst``, closing run 2),
 SIGNOFF OPEN with only the ``routing:top_layer`` tool row open. "The release 1.2 run" is ``make signoff``
-on a clean clone of commit cb05348 (``runs/power.rst``, section "Release 1.2 run"), whose sign-off run had passed every group but ``drc``, ``rtl`` and ``mutants``, not yet reported, with ``routing`` open on the tool row alone, when this was written.
+on a clean clone of commit cb05348 (``runs/power.rst``, section "Release 1.2 run"), SIGNOFF OPEN with only the ``routing:top_layer`` tool row open.
 
 First review
 ------------
@@ -352,7 +352,7 @@ recorded there.
        ``dont_touch``, flops off the chains and the tree.
      - ``make floorplan_check`` (reach 131 um against 150) and ``floorplan_check_bad`` (a missing group and a
        group in the keep-out); r4's sign-off ``lvs`` and ``structure`` pass with them; the release 1.2 run:
-       ``floorplan_check_final`` (106 groups, reach 133.8 um), ``structure``, ``lvs`` 26 of 26; its DRC had not reported when this was written
+       ``floorplan_check_final`` (106 groups, reach 133.8 um), ``structure``, ``lvs`` 26 of 26 and ``drc`` pass with them
    * - P8
      - high
      - With the gated trees the ``clk`` pad cell drives both tree roots over about 1,050 um, across two bank
@@ -377,7 +377,7 @@ recorded there.
        their readers at the tree stage, no bank read failing, +0.087 ns after the ECO; r8's sign-off
        passes ``slack`` (84 of 84) and ``clocks`` (32 of 32, port skew included), r10's ECO ends at +0.088
        ns; the release 1.2 run: +0.087 ns after the ECO, sign-off +0.099 ns. Open: the port skew of registers on
-       far-sink chains across bank rows (r7: 1.304 ns against 1.2; met in r8 and the release 1.2 run, ``clocks`` 32 of 32,
+       far-sink chains across bank rows (r7: 1.304 ns against 1.2; met in r8 and the release 1.2 run, 1.154 ns,
        without a fix at its cause), a known limit of release 1.2
    * - P10
      - high
@@ -392,4 +392,4 @@ recorded there.
        (``runs/power.rst``); the hold and write-back on r10's
        detailed route: 2,452 boxes on 43 nets, no wire changed; probe r11 (the same cells): ``routing``
        open on the ``top_layer`` tool row alone, no marker and no short (its ``lvs`` and ``drc`` stopped
-       unreported at the end of a session); the release 1.2 run: ``routing`` open on the tool row alone, no marker and no short, ``lvs`` 26 of 26; its ``drc`` had not reported when this was written
+       unreported at the end of a session); the release 1.2 run: ``routing`` open on the tool row alone, no marker and no short, ``lvs`` 26 of 26; ``drc`` passes

@@ -376,7 +376,7 @@ Known limits
 ------------
 
 Release 1.2 is not signed off while the ``routing:top_layer`` row of ``signoff/pending`` stands. The release
-1.2 run (``make signoff`` on a clean clone of commit cb05348, ``runs/power.rst``) had passed every sign-off group but ``drc``, ``rtl`` and ``mutants``, which had not reported when this was written, with that row alone open:
+1.2 run (``make signoff`` on a clean clone of commit cb05348, ``runs/power.rst``) ended in SIGNOFF OPEN with that row alone open:
 
 - The signal-layer check counts the bond pads' TopMetal2 pins as signal wires above Metal5. No signal
   wire or via lies above Metal5 (``make floorplan_check_final`` in the same run).
@@ -387,6 +387,6 @@ Release 1.2 is not signed off while the ``routing:top_layer`` row of ``signoff/p
   comes from far register tree leaves against the test clock muxes, and some shift cells sit on driver
   nets that also feed functional paths. Every hold check is met.
 - Registers on far-sink repeater chains across bank rows have the least port skew margin
-  (met in the release 1.2 run's ``clocks`` group against 1.2 ns in shift and capture).
+  (1.154 ns at most against 1.2 in the release 1.2 run).
 - The spare cell groups are in the base layers, but no metal-only ECO has been carried out with them.
-- The equivalence of RTL and netlist rests on random cycles for part of the compare points (158 of 27,045 on probe r10's netlist).
+- The equivalence of RTL and netlist rests on random cycles for 158 of 27,045 compare points in the release 1.2 run (180 in a second ``signoff run --only rtl`` on the same netlist).

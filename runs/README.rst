@@ -294,12 +294,12 @@ figure the run did not produce.
      - ``power.rst``: the same cells as r10, without its markers
    * - release 1.2 run: ``make signoff`` on a clean clone of commit cb05348 (``build/`` empty, default
        threads)
-     - routed, filled, sealed GDS; ``signoff run`` in every mode; own checks and views: passed; sign-off run: 23 groups pass and routing is open on the tool row; drc, rtl and mutants not ended when recorded
+     - routed, filled, sealed GDS; ``signoff run`` in every mode; own checks and views: passed; sign-off run: SIGNOFF OPEN, 27 groups pass, routing open on the tool row alone
      - +0.087 after the ECO (its own extraction); flow +0.099; sign-off +0.099
      - 0
      - +0.061 after the ECO; sign-off +0.061
      - 0
-     - no router marker; kit deck not ended when recorded
+     - 0 (router and kit deck)
      - 1.117
      - ``power.rst``: 63.37 mW in its own heaviest window (121,000 to 129,700 ns), 62.33 mW in release
        1.1's, 37.22 mW whole (release 1.1: 110.43 and 88.10); ``ir_em.rst``, ``bist_scan.rst``

@@ -47,7 +47,7 @@ falls with the power, to 41% of release 1.1's on VDD and 52% on VSS; the worst V
 cell row as release 1.1's (y = 2,034.1 um), and the worst VSS node is no longer beside the report queue's
 banks. The maps ``runs/ir_drop_vdd.png`` and
 ``runs/ir_drop_vss.png`` are of this run (``tests/ir_map.py`` on its ``ir/*.voltage.csv``, scale 0 to
-3.18 mV). ``tests/em_check.py`` on the run's current files, run by hand while the sign-off run went on (the run's own ``em_check`` step follows the sign-off run): ``EM CHECK PASS``, nothing over its limit. Every figure here is an estimate, for the reasons below.
+3.18 mV). ``EM CHECK PASS`` in the run's ``em_check`` step, nothing over its limit; the same script run by hand on the same files while the sign-off run went on gave the same figures. Every figure here is an estimate, for the reasons below.
 
 Closing run
 -----------

@@ -16,7 +16,17 @@ east part of row B, and the process-monitor keep-out in the south-east corner.
 
 ## Status
 
-**Release 1.2 (commit cb05348) is not declared yet.** Its release run, `make signoff` on a clean clone of that commit (`build/` empty, default thread counts, signoff 1.6d), was still in its sign-off run when this was written. Its flow, timing reports, own checks with their bad inputs and views had passed, and 23 sign-off groups had passed (`lvs`, `slack`, `electrical`, `power`, `ir`, `clocks` and `gatesim` among them), with `routing` open on the `top_layer` tool row alone; `drc`, `rtl` and `mutants` had not reported. Release 1.2 is declared once that run ends in SIGNOFF OPEN with only the tool row open, or in SIGNOFF PASS.
+**Release 1.2 is commit cb05348, and its release run ends in SIGNOFF OPEN with only the `tool:` row
+open.** `make signoff` on a clean clone of that commit (`build/` empty, the committed scripts, the default
+thread counts, every stage rebuilt from synthesis to the sealed, filled GDS, nothing run by hand or with
+`make -o`; signoff 1.6d) ended:
+
+    SIGNOFF OPEN ddp_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and every project check passed: scan shift through the four chains, four-state, netlist BIST with and
+without a fault, EM at 1.25 times the new windowed peak, the routed floorplan check with the spare cells,
+the clock trunk check, the views, and each of their bad inputs. Only SIGNOFF PASS signs the design off, and
+the design is not signed off while the tool row stands.
 
 Open (`signoff/pending`):
 
@@ -46,8 +56,8 @@ were committed after it (commit f678aa1 and later), with no change to the flow o
 **Release 1.0 is commit d3a50b6** (not signed off; SIGNOFF OPEN with 9 open trunk nets, 20 DRC markers,
 -0.488 ns setup and -0.066 ns hold; `runs/closure.rst`).
 
-**Sizes.** The flow's cell count at synthesis is 44,669 in the release 1.2 run (43,362 without buffers
-and ties; release 1.1's sign-off count: 47,758),
+**Sizes.** The sign-off's cell count at synthesis is 44,638 in the release 1.2 run (43,274 logic
+cells; release 1.1: 47,758),
 against the requirements' estimate of about 32,000 (`runs/cell_count.rst` gives the reason: the kit's cells
 are smaller than the estimate assumed). The outline is the locked goal: core 2,220 um, die 2,930 um.
 
@@ -56,8 +66,8 @@ C2) and by release 1.2 for the clock gates, the gated test clock branch and the 
 P2, P3, P6), each with the power breakdown of release 1.1 as its reason.
 
 **Figures.** The table comes from the release 1.2 run: `make signoff` on a clean clone of commit cb05348
-(`build/` empty, default thread counts, signoff 1.6d), the reports of its `signoff run -j 4 --record`
-as far as it had gone, its flow reports and the project's own checks on its final database, with release 1.1's
+(`build/` empty, default thread counts, signoff 1.6d), its `signoff run -j 4 --record`
+(`runs/signoff.csv`), its flow reports and the project's own checks on its final database, with release 1.1's
 closing run beside it.
 
 | target | limit | release 1.2 run (commit cb05348) | release 1.1 (closing run 2, f25cd04) |
@@ -67,15 +77,15 @@ closing run beside it.
 | throughput, lowest channel (`bench_sample_rate_msps`) | at least 50 | 50.0 | 50.0 |
 | capacity at 62.5 MS/s offered | 57.5 M sets/s | 57.55 | 57.55 |
 | bench runs on RTL and on the final netlist | all pass | 17 of 17, gatesim 24 of 24 | 17 of 17, 24 of 24 |
-| coverage, lines / branches | 90% | passes (`coverage`); the figures come at the run's end | 100% / 99.1% |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | not reported when this was written | 27 of 30 / 16 of 20 |
-| cells at synthesis (`synth_cells`) | planned size | 44,669 in the flow's count (43,362 without buffers and ties); 63,424 placed | 47,758; 64,803 placed |
+| coverage, lines / branches | 90% | 100% / 98.9% | 100% / 99.1% |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 (survivors in `runs/power.rst`) | 27 of 30 / 16 of 20 |
+| cells at synthesis (`synth_cells`) | planned size | 44,638 (43,274 logic cells); 63,424 placed | 47,758; 64,803 placed |
 | setup slack, slow corner, func and bist | 0 or better | +0.099 ns | +0.040 ns |
 | hold slack at the fast corner, every mode | 0 or better | +0.061 ns | +0.043 ns |
 | hold slack at the slow corner, every mode | 0 or better | +0.120 ns | +0.161 ns |
 | recovery and removal, every mode and corner | 0 or better | met, at least +0.550 / +0.124 ns (`timing 6_final` reports) | met, +0.999 / +0.208 ns |
-| port budgets and port skew, every mode and corner | the specification's | met (`sdc` 40 of 40, `clocks` 32 of 32) | met |
-| clock slew, typical corner | 150 ps | met (`clocks` 32 of 32); the figure comes at the run's end | 128.8 ps |
+| port budgets and port skew, every mode and corner | the specification's | met; port skew 1.154 ns at most against 1.2 | met |
+| clock slew, typical corner | 150 ps | 130.1 ps | 128.8 ps |
 | slew, capacitance and fanout | Liberty and SDC limits | met (`electrical` 37 of 37) | met |
 | flow timing against sign-off | a few tens of ps | setup +0.099 ns in the flow's `timing 6_final`, +0.087 at the ECO's own extraction, +0.099 in the sign-off; hold +0.061 in all three | +0.040 / +0.043 in both |
 | utilization, square core | 52% | 53.4% (die 8,584,900 um2, in the locked range) | 53.1% |
@@ -84,7 +94,7 @@ closing run beside it.
 | antennas | none | none | none |
 | routing: opens, router rules | none | no open, no router marker (`routing` open on the tool row alone) | none |
 | LVS | clean | clean (`lvs` 26 of 26) | clean |
-| DRC, kit deck with fill | clean | not reported when this was written | 0 violations |
+| DRC, kit deck with fill | clean | 0 violations (the kit's deck with fill); 920 Pad.fR markers inside the kit's pad cells not counted | 0 violations |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make floorplan_check_final`); the check counts the bond pads' TopMetal2 pins (tool row) | the same |
 | core clock trunk width | twice minimum | all 43 trunk nets carry the rule, at least twice minimum on Metal2 to Metal5 (`make clock_trunk_check`) | 30 trunk nets at 0.40 um |
 | scan shift, four chains | balanced | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit | 2,001, 2,001, 2,000 and 2,000 flops, no wrong bit |
@@ -107,12 +117,13 @@ What is closed:
   how a metal-only ECO finds and uses them (`doc/floorplan.rst`).
 - Setup, hold, recovery and removal in every mode and corner; slew, capacitance and fanout; port budgets and
   port skew; clock slew.
-- Routing without an open or a marker, LVS and parasitics on the release 1.2 run's database.
+- Routing without an open or a marker, LVS, parasitics and the kit's DRC deck with fill, on the release 1.2
+  run's database.
 - IR drop and EM at 1.25 times the new peak (`runs/ir_em.rst`), scan shift through the four chains and BIST
   of all 11 banks on the final netlist (`runs/bist_scan.rst`), the views built and read back.
 
-What is open (`signoff/pending`): only the `routing:top_layer` tool row, as listed above. Open until the
-release 1.2 run ends: its `drc`, `rtl` and `mutants` groups and its `em_check` step. The known limits
+What is open (`signoff/pending`): only the `routing:top_layer` tool row, as listed above. The release 1.2
+run's verdict is SIGNOFF OPEN with 27 groups passing. The known limits
 of release 1.2 are listed in `doc/integration.rst`: test mode hold cells (1,113 against release 1.1's 686),
 the least port skew margin on far-sink chains, power, IR and EM as estimates, the spare cells not yet used by
 an ECO, and equivalence partly on random cycles.

@@ -56,7 +56,7 @@ gap               1,096.02     \       2.0 um, hard placement blockage
 row B             904.68       R0      ch0 way2 (west); the east is blocked under row C's east bank
 strip S1          550.44       \       channel 0 logic
 row A             359.10       MX      ch0 way0, ch0 way1
-=======  ======  =====================================================
+================  ===========  ======  =====================================================
 
 * The west bank of every row starts at x = 585.12 um, which leaves a west spine of 230 um
   for the ADC capture and the FIFO next to the ADC pads.

@@ -20,26 +20,24 @@ The release 1.2 run (``make signoff`` on a clean clone of commit cb05348, ``runs
 window on its final database, with the grid of release 1.1 (TopMetal1 straps every 50.4 um a net). The EM
 check is ``tests/em_check.py`` on that run's current files.
 
-=======================================  ========================================  ===============================
-figure                                   release 1.2 run                           release 1.1 (closing run)
-=======================================  ========================================  ===============================
-power in the window (typical corner)     63.37 mW (internal 42.93, switching 20.42)  110.4 mW (internal 82.7,
-                                                                                   switching 27.7)
-worst static drop, VDD                   3.10 mV, 0.259%, at ``load_slew3717``     7.63 mV, 0.636%
+=======================================  ==============================================  ==========================================
+figure                                   release 1.2 run                                 release 1.1 (closing run)
+=======================================  ==============================================  ==========================================
+power in the window (typical corner)     63.37 mW (internal 42.93, switching 20.42)      110.4 mW (internal 82.7, switching 27.7)
+worst static drop, VDD                   3.10 mV, 0.259%, at ``load_slew3717``           7.63 mV, 0.636%
                                          (1782.7, 2034.1) um
-worst static drop, VSS                   3.18 mV, 0.265%, at                       6.12 mV, 0.510%
+worst static drop, VSS                   3.18 mV, 0.265%, at                             6.12 mV, 0.510%
                                          ``clkbuf_5_19_0_core_clk_regs``
                                          (1169.7, 2052.2) um
-drop at 1.25 times, VDD / VSS            0.324% / 0.331% (scaled by hand, limit    0.795% / 0.638%
-                                         2%)
-worst current density at 1.25 times      0.314 mA/um on a Metal1 cell pin, 52% of  0.569 mA/um on a Metal1 cell
-                                         the derated limit (0.600), VDD at         pin (95%)
+drop at 1.25 times, VDD / VSS            0.324% / 0.331% (scaled by hand, limit 2%)      0.795% / 0.638%
+worst current density at 1.25 times      0.314 mA/um on a Metal1 cell pin, 52% of        0.569 mA/um on a Metal1 cell pin (95%)
+                                         the derated limit (0.600), VDD at
                                          (1667.7, 1610.2) um
-worst Metal1 wire at 1.25 times          0.255 mA/um, 42%                          0.400 mA/um (67%)
-worst via at 1.25 times                  Via1 to Via4 0.011 mA/cut (5%), TopVia1   Via1 to Via4 0.038 mA/cut
-                                         0.088 mA/cut (10%), TopVia2 0.332 mA/cut  (16%), TopVia1 0.158 (19%),
-                                         (6%)                                      TopVia2 0.654 (11%)
-=======================================  ========================================  ===============================
+worst Metal1 wire at 1.25 times          0.255 mA/um, 42%                                0.400 mA/um (67%)
+worst via at 1.25 times                  Via1 to Via4 0.011 mA/cut (5%), TopVia1         Via1 to Via4 0.038 mA/cut (16%),
+                                         0.088 mA/cut (10%), TopVia2 0.332 mA/cut        TopVia1 0.158 (19%), TopVia2 0.654 (11%)
+                                         (6%)
+=======================================  ==============================================  ==========================================
 
 The mean drop over the cells', banks' and pads' supply pins is 1.62 mV on VDD and 2.01 mV on VSS
 (``tests/ir_map.py``); the solver's own average over every grid node is 1.74 mV and 2.13 mV. The drop

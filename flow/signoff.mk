@@ -6,6 +6,10 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FINAL ?= $(BUILD)/6_final
 SIGNOFF_FLAGS ?= --record
+# Cores for the sign-off run. Its DRC decks, rtl and mutants run side by side; with 8 the
+# kit's deck starts at once instead of waiting for a free core. The own checks and views
+# beside it, one at a time, take at most 4 more, so the step stays within 15 cores.
+SIGNOFF_CORES ?= 8
 SIGNOFF_RESULTS = $(SIGNOFF_OUT).results
 SIGNOFF_OWN = OWN_DB=$(SIGNOFF_FINAL).odb OWN_CHAINS=$(dir $(SIGNOFF_FINAL))reports/scan_chains.txt
 
@@ -27,7 +31,7 @@ signoff_checks:
 # The sign-off run goes to the background, and the own checks and the views run beside it,
 # since none of them reads its results; em_check, which reads its current files, and the
 # verdict wait for it. A run that ends without writing its status reads as a failure.
-	@{ signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) -D final=$(SIGNOFF_FINAL) \
+	@{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D final=$(SIGNOFF_FINAL) \
 	    -D build=$(dir $(SIGNOFF_FINAL)) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT).status.part; mv $(SIGNOFF_OUT).status.part $(SIGNOFF_OUT).status; } & \
 	  echo $$! > $(SIGNOFF_OUT).pid; echo "== sign-off run in the background, log $(SIGNOFF_OUT).log"

@@ -303,3 +303,26 @@ figure the run did not produce.
      - 1.117
      - ``power.rst``: 63.37 mW in its own heaviest window (121,000 to 129,700 ns), 62.33 mW in release
        1.1's, 37.22 mW whole (release 1.1: 110.43 and 88.10); ``ir_em.rst``, ``bist_scan.rst``
+   * - ``signoff run --only routing -j 4`` on the release 1.2 run's final database, signoff 1.6d, a
+       second time
+     - ``routing`` open on the ``top_layer`` tool row alone (the same 57 bond-pad pins on TopMetal2)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the tool row in ``signoff/pending`` stands; ``make floorplan_check_final`` stands in
+   * - sign-off step with 8 cores: ``make signoff_checks`` with ``SIGNOFF_CORES = 8`` on a copy of the
+       release 1.2 run's final database
+     - sign-off run: SIGNOFF OPEN, 27 groups pass, routing open on the tool row alone; own checks, views
+       and ``em_check`` passed
+     - +0.099 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - \-
+     - 0 (kit deck)
+     - 1.117
+     - every figure of ``runs/signoff.csv`` and of the run's report equal to the release run's (only
+       ``rtl_simulation_s`` differs); 2 h 13 min against 2 h 50 min with 4 cores, the kit's DRC deck
+       (7,896 s against 10,056 s) still the longest check

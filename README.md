@@ -149,7 +149,9 @@ timing reports in every mode and corner), `views` and `views_bad` (the hand-off 
 `own_checks`, `clock_trunk_check`, `power_window` (the heaviest 1,000 `clk` cycles of `test=workload` on
 the final netlist, for the `[power]` window), and `signoff`, which rebuilds every stage, runs `signoff run`
 in every mode with `--record` and, beside it, the project's own checks and the views on the final database, and fails unless
-every step passed. `build/` holds every result and can be a link to a cache folder.
+every step passed. The sign-off run takes `SIGNOFF_CORES` (8) cores; release 1.2's run used 4. The same step
+with 8 cores, run on the release 1.2 run's final database (`make signoff_checks`), gave the same verdict and every
+figure of `runs/signoff.csv` unchanged in 2 h 13 min, against 2 h 50 min with 4 (`runs/README.rst`). `build/` holds every result and can be a link to a cache folder.
 
 ## Layout of the repository
 

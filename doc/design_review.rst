@@ -329,7 +329,15 @@ recorded there.
        ``flow/hold_cells.py``. r4's final database: shift 670 cells, 404 of them on scan-in pins; but capture
        561 (release 1.1: 1), from far register tree leaves against the test clock muxes. The release 1.2
        run: shift 545 (322 scan-in, 197 functional, 26 bank pins), capture 568 (564 functional). Open:
-       capture's hold cells, a known limit of release 1.2
+       capture's hold cells, a known limit of release 1.2. A read of that run's routed database before the
+       ECO (``5_2_route`` with its fast extraction, capture mode, one OpenROAD session, worst path to each
+       endpoint) finds 189 hold endpoints under 0 ns, worst -0.49 ns: 36 from SPI request registers into the
+       register file and read address, 42 from the ADC FIFO into ``sample_data`` and its pointer
+       synchronizers, 9 between the SPI and core domains otherwise, and 102 inside the core tree (45 of
+       them channel records into the arbiter's slots). On the worst, the SPI test mux's output reaches its
+       leaf at about 1.4 ns while the capturing core register's clock arrives at 2.29 ns; the clock tree
+       stage's capture report at this corner gives the tree's sinks from 1.65 to 2.29 ns. Not fixed: putting such capture registers on early leaves, or
+       delaying the SPI and ADC test branches toward them, needs a run through the ECO to judge
    * - P5
      - low
      - 7,288 placement buffers draw 2.73 mW, 1.2 mW of it on three enables that select 192-bit load muxes

@@ -68,6 +68,7 @@
       "+test=wrap",
       "+test=position",
       "+test=queue",
+      "+test=queueburst",
       "+test=haze",
       "+test=bist",
       "+test=bistfault +sram_fault=u_ch1.u_way0.u_macro,37,5,1",

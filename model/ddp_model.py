@@ -1613,6 +1613,42 @@ def run_queue(taps):
     return program, "records %d" % sum(len(series) for series in records)
 
 
+def run_queueburst(taps):
+    """Two channels that together make just under one record a clk cycle, for about
+    200 cycles, while the port sends one record every 8 cycles. The queue holds far
+    fewer than 512 records, so the arbiter must move a record in every cycle that has
+    one and the 4-record channel FIFOs must never overflow: DROPS stays 0."""
+    program = Program("queueburst", taps)
+    program.watchdog(200)
+    rng = random.Random(25)
+    boot(program, index=False)
+    for channel in (0, 1):
+        configure(program, channel, low=1, high=1)
+    program.pulse(index=True)
+    program.wait(100)
+    centre = (taps - 1) // 2
+    program.label("baseline seeded at 0 by zero sets")
+    program.stream(quiet(0, centre + 1))
+    program.adc_drain()
+    program.spi_read(QUEUE_LEVEL, 0)
+    program.label("burst of direct records on channels 0 and 1, a set every 17.6 ns")
+    program.adc_period(8.8)
+    sets = [Set((rng.randint(1, 4095), rng.randint(1, 4095), 0)) for _ in range(100)]
+    records = program.stream(sets + quiet(0, centre))
+    program.adc_drain()
+    program.spi_read(QUEUE_LEVEL, (1, len(records)))
+    program.rec_wait()
+    program.label("queue empty, every record sent, none dropped")
+    program.spi_read(QUEUE_LEVEL, 0)
+    for channel in (0, 1):
+        made = sum(1 for record in records if (record >> 60) & 3 == channel)
+        program.spi_read(chan(channel, RECORDS), made)
+        program.spi_read(chan(channel, DROPS), 0)
+    program.check_counters()
+    program.end()
+    return program, "records %d" % len(records)
+
+
 def run_haze(taps):
     program = Program("haze", taps)
     program.watchdog(2000)
@@ -1847,7 +1883,7 @@ def bist_fault_run(name, macro, instance, address, bit, value):
 RUNS = {
     "workload": run_workload, "overrate": run_overrate, "resets": run_resets, "spi": run_spi,
     "merge": run_merge, "wrap": run_wrap, "position": run_position, "queue": run_queue,
-    "haze": run_haze, "bist": run_bist,
+    "queueburst": run_queueburst, "haze": run_haze, "bist": run_bist,
     "bistfault": bist_fault_run("bistfault", 3, "u_ch1.u_way0", 37, 5, 1),
     "bistmacro0": bist_fault_run("bistmacro0", 0, "u_ch0.u_way0", 300, 17, 0),
 }

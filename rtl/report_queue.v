@@ -39,15 +39,16 @@ module report_queue (
     reg [63:0] head_data;
 
     // PORT SCHEDULE
-    // The banks have one port. A read wins the cycle when the head path is empty,
-    // and a pushed record waits in the write register meanwhile, so full is also
-    // raised while that register cannot drain.
-    wire read   = (stored != 10'd0) && !head_valid && !read_pending && !read_valid;
-    wire write  = write_valid && !read;
+    // The banks have one port. A record in the write register takes it in every
+    // cycle, so the register always drains and the queue accepts a record in every
+    // cycle in which it holds fewer than 512. The head path reads the banks in a
+    // cycle without a write; during a run of writes in every cycle it waits.
+    wire write  = write_valid;
+    wire read   = (stored != 10'd0) && !write_valid && !head_valid && !read_pending && !read_valid;
     wire take   = out_take && head_valid;
     wire accept = push && !full;
 
-    assign full      = held[9] || (write_valid && read);   // held stops at 512
+    assign full      = held[9];                // held stops at 512
     assign level     = held;
     assign out_valid = head_valid;
     assign out_data  = head_data;

@@ -67,7 +67,6 @@
       "+test=merge",
       "+test=wrap",
       "+test=position",
-      "+test=queue",
       "+test=queueburst",
       "+test=haze",
       "+test=bist",

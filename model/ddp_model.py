@@ -1614,23 +1614,29 @@ def run_queue(taps):
 
 
 def run_queueburst(taps):
-    """Two channels that together make just under one record a clk cycle, for about
-    200 cycles, while the port sends one record every 8 cycles. The queue holds far
-    fewer than 512 records, so the arbiter must move a record in every cycle that has
-    one and the 4-record channel FIFOs must never overflow: DROPS stays 0."""
-    program = Program("queueburst", taps)
-    program.watchdog(200)
+    """The queue run, then a burst from two channels that together make just under one
+    record a clk cycle, for about 200 cycles, while the port sends one record every 8
+    cycles. The queue holds far fewer than 512 records, so the arbiter must move a record
+    in every cycle that has one and the 4-record channel FIFOs never overflow. The bench
+    takes twelve runs at most, so the burst follows the queue run's program in one run."""
+    program, _ = run_queue(taps)
+    if program.words[-1] != OPS["END"] << 56:
+        raise ValueError("queueburst: the queue program does not end with END")
+    program.words.pop()
+    program.name = "queueburst"
     rng = random.Random(25)
+
+    program.label("burst: reset, baseline seeded at 0 by zero sets")
     boot(program, index=False)
     for channel in (0, 1):
         configure(program, channel, low=1, high=1)
     program.pulse(index=True)
     program.wait(100)
     centre = (taps - 1) // 2
-    program.label("baseline seeded at 0 by zero sets")
     program.stream(quiet(0, centre + 1))
     program.adc_drain()
     program.spi_read(QUEUE_LEVEL, 0)
+
     program.label("burst of direct records on channels 0 and 1, a set every 17.6 ns")
     program.adc_period(8.8)
     sets = [Set((rng.randint(1, 4095), rng.randint(1, 4095), 0)) for _ in range(100)]
@@ -1638,7 +1644,8 @@ def run_queueburst(taps):
     program.adc_drain()
     program.spi_read(QUEUE_LEVEL, (1, len(records)))
     program.rec_wait()
-    program.label("queue empty, every record sent, none dropped")
+
+    program.label("burst: queue empty, every record sent, none dropped")
     program.spi_read(QUEUE_LEVEL, 0)
     for channel in (0, 1):
         made = sum(1 for record in records if (record >> 60) & 3 == channel)
@@ -1646,7 +1653,7 @@ def run_queueburst(taps):
         program.spi_read(chan(channel, DROPS), 0)
     program.check_counters()
     program.end()
-    return program, "records %d" % len(records)
+    return program, "records %d in the burst" % len(records)
 
 
 def run_haze(taps):

@@ -174,8 +174,9 @@ Clocks
      - 50% duty cycle, see below
    * - ``adc_clk``
      - the ADC, forwarded with its data
-     - 100 MHz nominal
-     - asynchronous to ``clk`` and timed at 10 ns. It must run for the ADC port to leave reset.
+     - 100 MHz nominal, 200 MHz at most
+     - asynchronous to ``clk`` and timed at 10 ns. It must run for the ADC port to leave reset, and without
+       pause while sets arrive. Above twice the ``clk`` frequency ``ADC_OVERFLOW`` can miss drops.
    * - ``spi_sck``
      - the host
      - 20 MHz at most
@@ -338,8 +339,8 @@ captures.
      - not used
 
 ``test_mode`` is static. It is changed only while ``rst_n`` is low. The four chains run from ``scan_in[n]`` to
-``scan_out[n]``. In the third full pass they held 1,938, 1,938, 1,937 and 1,937 flops (7,750 in all), so a
-load takes 1,938 shift cycles, 77.5 us at 25 MHz. The order of each chain is set at placement and is written to
+``scan_out[n]``. In the release 1.2 layout they hold 2,001, 2,001, 2,000 and 2,000 flops (8,002 in all), so a
+load takes 2,001 shift cycles, 80.0 us at 25 MHz. The order of each chain is set at placement and is written to
 ``build/ddp_chip/reports/scan_chains.txt``, so patterns must be made from the reports of the build that is
 taped out. Three falling-edge flops stay out of the chains: the ``clk_half_q`` divider copy and the two stages
 of its reset synchronizer. The macros are not in the chains and are tested by BIST.

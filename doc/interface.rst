@@ -132,7 +132,7 @@ ADC bus
 -------
 
 Each sample set carries one 12-bit unsigned sample of each channel in two beats. ``adc_frame`` and ``adc_data``
-are sampled on the rising edge of ``adc_clk``.
+are sampled on the rising edge of ``adc_clk``, which runs without pause while sets arrive.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,8 @@ are sampled on the rising edge of ``adc_clk``.
   discarded without a count. A beat with ``adc_frame`` low that does not follow a first beat is ignored.
 - At the nominal rate every ``adc_clk`` cycle carries a beat, which gives 50 M sets/s. Idle cycles between sets
   are allowed, with ``adc_frame`` low.
-- Complete sets enter an 8-set FIFO. A set that completes while the FIFO is full is dropped and counted in
-  ``ADC_OVERFLOW``.
+- Complete sets enter an 8-set FIFO, two ``adc_clk`` edges after the edge that samples their second beat. A set
+  that completes while the FIFO is full is dropped and counted in ``ADC_OVERFLOW``.
 - The core takes one set from the FIFO every two ``clk`` cycles at most (57.5 M sets/s), and never stalls, so
   below that rate no set is lost.
 
@@ -175,11 +175,18 @@ four ``clk`` cycles after it arrives.
 - The track count is 16 bits. Every ``spindle_index`` edge adds one, modulo 65,536. A write to ``TRACK_LOAD``
   sets it.
 - Both counts are 0 after reset, and the position is invalid. The first ``spindle_index`` edge makes it valid.
-  With an index and a tick in the same cycle the index wins, and the angle is 0.
-- Each set is tagged with the position at the moment it leaves the FIFO. Its set index (coarse angle) is angle
-  bits 15 to 7, and its fine angle is angle bits 6 to 0.
+  With an index and a tick in the same cycle the index wins, and the angle is 0. An index and a tick that arrive
+  less than one ``clk`` period apart leave the angle at 0 or 1.
+- Each set is tagged with the position as it stands after the ``clk`` edge at which the set leaves the FIFO.
+  That edge comes 2 to 4 ``clk`` cycles after the set entered the FIFO, or 2 cycles after the set ahead of it if
+  that is later. Its set index (coarse angle) is angle bits 15 to 7, and its fine angle is angle bits 6 to 0.
 - While the position is invalid, every channel counts the set in ``SETS_SKIPPED`` and produces no record, and
   the candidate table is neither read nor written. The filters and the baselines still take the set.
+
+Counted from the edge at which a set leaves the FIFO, ``SETS_PROCESSED`` and ``SETS_SKIPPED`` count it after 2
+``clk`` cycles, and ``RECORDS`` and ``EVICTIONS_N`` count its record or eviction after 12. Its record enters the
+report queue (``QUEUE_LEVEL``, ``IRQ_STATUS.record``) after 13 cycles at the earliest, or is counted in ``DROPS``
+after 13.
 
 Channel processing
 ------------------
@@ -208,18 +215,20 @@ Haze baseline
 
 The baseline ``b`` is a signed number with 8 fraction bits (24 bits in all). The corrected sample is
 ``c[n] = sat16(y[n] - (b >>> 8))``, using the baseline from before this set. Sets whose output is not primed
-give ``c[n] = 0`` and change nothing.
+give ``c[n] = 0``, leave the baseline and the run count unchanged and are classified like any other set.
 
 - The first primed output loads the baseline: ``b = y[n] * 256``, and that set gives ``c[n] = 0``.
 - After that, a set with ``c[n] < LOW_THRESHOLD`` updates the baseline:
   ``b = b + ((y[n]*256 - b) >>> HAZE_SHIFT)``.
-- A set with ``c[n] >= LOW_THRESHOLD`` adds one to a run count, and a set below clears it. When the run count
-  reaches ``HAZE_RUN`` (not 0), the baseline enters relock: every set then updates it by the rule above,
-  whatever ``c[n]`` is, until the first set with ``c[n] < LOW_THRESHOLD``, which updates it and ends relock.
-  ``HAZE_RUN = 0`` disables relock.
+- A set with ``c[n] >= LOW_THRESHOLD`` adds one to a run count, which stops at 4,095, and a set below clears it.
+  Relock is entered at the first set whose run count is at or above ``HAZE_RUN``, also when ``HAZE_RUN`` has
+  been written below the current count. That set does not update the baseline. From the next set on, every set
+  updates it by the rule above, whatever ``c[n]`` is, until the first set with ``c[n] < LOW_THRESHOLD``, which
+  updates it and ends relock.
+- ``HAZE_RUN = 0`` starts no relock. A relock in progress still ends at the first set below ``LOW_THRESHOLD``.
 
-A step in the haze level therefore shows as candidates for ``HAZE_RUN`` sets at most, after which the baseline
-follows the new level.
+After a step up in the haze level the samples therefore stay candidates for ``HAZE_RUN`` sets, and then until
+relock, which closes ``1/2^HAZE_SHIFT`` of the remaining gap a set, has brought the gap below ``LOW_THRESHOLD``.
 
 Classifier
 ~~~~~~~~~~
@@ -306,6 +315,12 @@ After ``rst_n``, after every release of ``CONTROL.core_reset`` and after every B
 invalid entry into all 512 sets of its three ways (512 ``clk`` cycles). ``STATUS.core_busy`` is 1 from the
 reset until the sweep has ended. Power-up contents and BIST patterns therefore never reach the merge.
 
+The core is released at the fifth rising edge of ``clk`` after ``rst_n`` rises, and one ``clk`` cycle after the
+write that clears ``core_reset`` takes effect. After a BIST run it is released one cycle after
+``STATUS.bist_done`` is set, if ``core_reset`` is 0 by then. The sweep starts one cycle after the release, and
+``STATUS.core_busy`` falls 513 cycles after the release. The ADC FIFO leaves reset one cycle later, and the
+capture two ``adc_clk`` edges after that.
+
 Records
 -------
 
@@ -356,10 +371,15 @@ stays full ends in records dropped at the channel FIFOs, and every dropped recor
 Report port
 -----------
 
-``rpt_clk`` is ``clk`` divided by 2. A record leaves as four beats on ``rpt_data``, one each ``rpt_clk`` period,
-with ``rpt_valid`` high for all four. Beat 0 carries record bits 63:48, beat 1 bits 47:32, beat 2 bits 31:16 and
-beat 3 bits 15:0. Records may follow each other without a gap. With no record to send ``rpt_valid`` and
-``rpt_data`` are 0.
+``rpt_clk`` is ``clk`` divided by 2. It is low while ``rst_n`` is low, first rises at the third rising edge of
+``clk`` after ``rst_n`` rises and then runs with ``clk``, also while ``core_reset`` or BIST holds the report path.
+
+A record leaves as four beats on ``rpt_data``, one each ``rpt_clk`` period, with ``rpt_valid`` high for all
+four. Beat 0 carries record bits 63:48, beat 1 bits 47:32, beat 2 bits 31:16 and beat 3 bits 15:0. With no
+record to send ``rpt_valid`` and ``rpt_data`` are 0. A record is launched at the first rising edge of ``rpt_clk``
+at which the record ahead of it has ended and that comes at least 5 ``clk`` cycles after the record entered the
+report queue. Records that wait in the queue are therefore sent without a gap, except while the arbiter writes a
+record into the queue in every ``clk`` cycle. The port then waits, at most until the queue is full.
 
 ``rpt_valid`` and ``rpt_data`` change a quarter of the ``rpt_clk`` period (4.35 ns) after the rising edge of
 ``rpt_clk``. The board samples them on the rising edge of ``rpt_clk``, with a setup of 7.0 ns and a hold of
@@ -559,7 +579,7 @@ Channel *N* (0 to 2) has the same 16 registers at ``0x10 + 0x10*N`` plus the off
      - RW
      - 256
      - [11:0]
-     - run length that starts relock, 0 disables relock
+     - run length that starts relock, 0 starts none
    * - 0x5
      - ``BASELINE``
      - RO
@@ -742,16 +762,35 @@ Register access
 - The host may access every register while ``core_reset``, ``adc_reset`` or BIST hold the datapath. A write
   to a configuration register is kept and used after the release. ``TRACK_LOAD`` is ignored while
   ``core_reset`` or a BIST run holds the core, because the position tracker is then in reset.
-- No frame is accepted while ``rst_n`` is low. ``clk`` must run during every frame: with ``clk`` stopped a read
-  returns 0, and a write is not guaranteed to take effect.
+- No frame is accepted while ``rst_n`` is low. ``clk`` must run during every frame. With ``clk`` stopped a read
+  returns no defined value, and a write is not guaranteed to take effect.
 
 Interrupt
 ---------
 
-An ``IRQ_STATUS`` bit is set by its event: a record entering the report queue (``record``), a record dropped at a
-channel FIFO or a set dropped at the ADC FIFO (``drop``), the end of a BIST run (``bist_done``), a refused BIST
-start (``bist_refused``). Writing 1 clears a bit. An event in the same cycle as the clear wins, and the bit stays
-set. ``irq`` is high while any bit is set whose ``IRQ_ENABLE`` bit is 1, one ``clk`` cycle after the status.
+Each ``IRQ_STATUS`` bit is set by its event, and ``IRQ_ENABLE`` has the enable of that event in the same bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - event
+   * - 0
+     - ``record``
+     - a record enters the report queue
+   * - 1
+     - ``drop``
+     - a record is dropped at a channel FIFO, or a set at the ADC FIFO
+   * - 2
+     - ``bist_done``
+     - a BIST run ends
+   * - 3
+     - ``bist_refused``
+     - a BIST start is refused
+
+Writing 1 clears a bit. An event in the same cycle as the clear wins, and the bit stays set. ``irq`` is high
+while any bit is set whose ``IRQ_ENABLE`` bit is 1, one ``clk`` cycle after the status.
 
 Soft resets
 -----------
@@ -767,7 +806,8 @@ Soft resets
      - channels (filter history, baseline, pipeline, report FIFOs), arbiter, report queue, report port,
        position tracker, ADC capture and FIFO
      - registers, counters, ``IRQ_STATUS``, SPI
-     - table sweep (512 cycles), then the channels and the ADC port run; position invalid until the next index
+     - table sweep (512 cycles), then the channels and the ADC port run; position invalid until the next index.
+       The position tracker runs from the release on, during the sweep too.
    * - ``CONTROL.adc_reset`` = 1
      - ADC capture and FIFO
      - everything else
@@ -782,6 +822,8 @@ Soft resets
 - A record that is on the report port when ``core_reset`` is set is cut off. ``rpt_valid`` falls within two
   ``rpt_clk`` periods, and the board discards a record with fewer than four beats.
 - Sets inside the FIFO when a reset holds it are lost without a count.
+- A set or record that ``core_reset`` or a BIST start catches inside the core is lost. Whether it was counted
+  (``SETS_*``, ``RECORDS``, ``DROPS``, ``EVICTIONS_*``, ``IRQ_STATUS.record`` and ``drop``) is free.
 
 Memory BIST
 -----------

@@ -149,15 +149,15 @@ Clocks
    * - ``clk_half``
      - divider flop on the rising edge of ``clk``, defined on its buffer ``u_half_buf``
      - 17.39 ns
-     - 80 ns
+     - not defined
    * - ``clk_half_q``
      - the divider's output sampled on the falling edge of ``clk``, defined on ``u_half_q_buf``
      - 17.39 ns
-     - 80 ns
+     - ``clk`` through a test mux
    * - ``rpt_clk``
      - ``clk_half`` forwarded on the output pad
      - 17.39 ns
-     - 80 ns
+     - ``clk`` through a test mux
 
 ``clk_half_q`` is made by sampling the ``clk_half`` divider on the falling edge of ``clk``, not by a second
 toggle flop. Two independent toggle flops would start in either phase after reset, and one of the two phases

@@ -339,7 +339,7 @@ captures.
      - not used
 
 ``test_mode`` is static. It is changed only while ``rst_n`` is low. The four chains run from ``scan_in[n]`` to
-``scan_out[n]``. In the release 1.2 layout they hold 2,001, 2,001, 2,000 and 2,000 flops (8,002 in all), so a
+``scan_out[n]``. In the layout of commit dcc5cb3 they hold 2,001, 2,001, 2,000 and 2,000 flops (8,002 in all), so a
 load takes 2,001 shift cycles, 80.0 us at 25 MHz. The order of each chain is set at placement and is written to
 ``build/ddp_chip/reports/scan_chains.txt``, so patterns must be made from the reports of the build that is
 taped out. Three falling-edge flops stay out of the chains: the ``clk_half_q`` divider copy and the two stages

@@ -326,3 +326,25 @@ figure the run did not produce.
      - every figure of ``runs/signoff.csv`` and of the run's report equal to the release run's (only
        ``rtl_simulation_s`` differs); 2 h 13 min against 2 h 50 min with 4 cores, the kit's DRC deck
        (7,896 s against 10,056 s) still the longest check
+   * - bench before and after the report queue change: ``signoff run --only design,bench`` on a8e122b's RTL
+       with the new run list, and on dcc5cb3
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``report_queue.rst``: 16 of 17 (``test=queueburst`` fails) against 17 of 17; ``DROPS`` 9 and 9
+       against 0 and 0 in the burst
+   * - hand-off run: ``make signoff`` on a clean clone of commit dcc5cb3 (report queue change), signoff
+       1.6d
+     - routed, filled, sealed GDS; flow timing reports in every mode and corner; sign-off run not ended at
+       the time of this row
+     - +0.109
+     - 0
+     - +0.053
+     - \-
+     - 0 (router)
+     - 1.134
+     - ``report_queue.rst``; ECO's three-corner view -0.234 ns on one scan input, +1.264 ns in one corner

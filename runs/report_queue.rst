@@ -56,3 +56,45 @@ Both filter lengths gave the same figures. After the fix the port sends few reco
 because the arbiter writes the queue in almost every cycle, and the queue drains afterwards. The
 ``queueburst`` program written for ``TAPS`` 11 fails on the old RTL and passes on the new one in the same
 way.
+
+Layout run
+----------
+
+The hand-off run is ``make signoff`` on a clean clone of commit dcc5cb3 (``build/`` empty, the committed
+scripts, default thread counts, nothing run by hand; signoff 1.6d). It started at 19:31 UTC. Synthesis gave
+44,538 cells (release 1.2: 44,638). Placement met setup at +0.009 ns (ideal clocks), the detailed route ended
+with 0 violations, and the final database was written at 23:43, the GDS at 00:15.
+
+The ECO stage (``reports/5_3_eco.txt``):
+
+.. code-block:: text
+
+   shift after: setup 10.312 ns (tns 0.000), hold 0.080 ns (tns 0.000), 0 setup and 0 hold endpoints, 743 hold cells
+   capture after: setup 10.312 ns (tns 0.000), hold 0.075 ns (tns 0.000), 0 setup and 0 hold endpoints, 436 hold cells
+   func before: setup -1.233 ns (tns -46.047), hold 0.067 ns (tns 0.000), 139 setup and 0 hold endpoints
+   func after: setup -0.234 ns (tns -0.755), hold 0.049 ns (tns 0.000), 14 setup and 0 hold endpoints
+   func after: setup -0.234 ns (tns -0.234), hold 0.053 ns (tns 0.000), 1 setup and 0 hold endpoints
+
+The last two lines are the ECO's own extraction after the first and second refine rounds. The one endpoint
+left is the scan input of ``u_core.u_ser.shift[59]``, whose chain link comes from the report port's output
+flop ``core_rpt_data[4]`` on ``clk_half_q``. Placement ordered the chain that way in this run. The ECO
+sessions load three corners, and with several corners in one session the generated clock ``clk_half_q``
+takes the slow latency up to its divider, as the flow's note on the forwarded clock paths says. A session of
+our own on the ECO database with the slow corner alone and its slow extraction times the same path at +1.264
+ns (launch at 10.154 ns on ``core_rpt_data[4]``, arrival 10.721 ns, required 11.985 ns). The one-corner
+reports below are the flow's figures.
+
+The flow's timing reports on the final database, one corner a session (``timing 6_final``): setup +0.109 ns
+at the slow corner in func and bist (+2.252 typical, +2.888 fast), hold +0.053 ns at the fast corner, +0.113
+typical and +0.144 slow in every mode, recovery at least +0.465 ns and removal at least +0.211 ns. Release
+1.2's run gave +0.099 ns, +0.061 / +0.120 ns, +0.550 and +0.124 ns.
+
+Final database (``reports/6_final.summary.txt``): 64,362 standard cells, 1.134 mm2, utilization 53.8%, 5,239
+hold cells, 3,527 clock tree cells, 326 antenna diodes, no antenna pin violation. The scan chains hold 2,001,
+2,001, 2,000 and 2,000 flops, as in release 1.2. Hold cells by session (``flow/hold_cells.py``): func 3,822,
+shift 827 (600 on scan-in pins) and capture 590 (585 on functional paths), against 3,506, 545 and 568 in
+release 1.2. The test modes therefore need 1,417 cells, 304 more than release 1.2.
+
+``make power_window`` on the final database found the heaviest 1,000 ``clk`` cycles of ``test=workload`` at
+121,000 to 129,700 ns (3,456.8 toggles a cycle, 1.507 times the whole run), the window that
+``signoff/ddp_chip.toml`` already holds, so the run's own ``power`` group judges it.

@@ -10,11 +10,40 @@ placed cells and 11 SRAM macros.
 
 ![Routed ddp_chip](runs/6_final.png)
 
-The picture is the routed and filled design of the release 1.2 run (`runs/power.rst`): banks in six rows
-with their pin edges facing three logic strips, the report-queue banks at the east end of row D, the blocked
-east part of row B, and the process-monitor keep-out in the south-east corner.
+The picture is the routed and filled design of the hand-off run of commit dcc5cb3 (`runs/report_queue.rst`):
+banks in six rows with their pin edges facing three logic strips, the report-queue banks at the east end of
+row D, the blocked east part of row B, and the process-monitor keep-out in the south-east corner.
 
 ## Status
+
+**The design at commit dcc5cb3 has a report queue that takes a record in every cycle in which it holds fewer
+than 512, and its hand-off run has not yet given a sign-off verdict.** Up to release 1.2 the queue refused
+records while it fetched one for the port, so two channels that together made just under one record a `clk`
+cycle lost records at their FIFOs (`runs/report_queue.rst`). The bench run `test=queueburst` fails on the
+old RTL and passes on the new. The hand-off run, `make signoff` on a clean clone of dcc5cb3 (`build/`
+empty, the committed scripts, default thread counts, nothing run by hand; signoff 1.6d), rebuilt every stage
+to the sealed, filled GDS and wrote the flow's timing reports in every mode and corner. Its sign-off run was
+still running at this commit, so neither its verdict nor its power, IR, EM, DRC and LVS figures are in this
+README yet. The flow's figures of that run:
+
+| figure | hand-off run (commit dcc5cb3) | release 1.2 run (commit cb05348) |
+|---|---|---|
+| setup slack, slow corner, func and bist (`timing 6_final`) | +0.109 ns | +0.099 ns |
+| hold slack, fast / slow corner, every mode | +0.053 / +0.144 ns | +0.061 / +0.120 ns |
+| recovery / removal, every mode and corner | at least +0.465 / +0.211 ns | at least +0.550 / +0.124 ns |
+| detailed route | 0 violations | 0 violations |
+| cells at synthesis / placed | 44,538 / 64,362 | 44,638 / 63,424 |
+| utilization | 53.8% | 53.4% |
+| hold cells (func, shift, capture) | 5,239 (3,822, 827, 590) | 4,619 (3,506, 545, 568) |
+| scan chains | 2,001, 2,001, 2,000 and 2,000 flops | the same |
+| heaviest 1,000 cycles of the workload on the final netlist (`make power_window`) | 121,000 to 129,700 ns | the same window |
+
+The ECO stage's own three-corner extraction ends at -0.234 ns on one scan input, a link from the report
+port's output flop on `clk_half_q`, which a one-corner session times at +1.264 ns (`runs/report_queue.rst`).
+The ECO stage scripts are those of release 1.2 and ran on the new layout. No ECO script or patch of an
+earlier layout is kept, because none was made for one.
+
+The rest of this section and the target table are release 1.2's.
 
 **Release 1.2 is commit cb05348, and its release run ends in SIGNOFF OPEN with only the `tool:` row
 open.** `make signoff` on a clean clone of that commit (`build/` empty, the committed scripts, the default
@@ -63,7 +92,8 @@ are smaller than the estimate assumed). The outline is the locked goal: core 2,2
 
 **RTL.** The RTL freeze of commit 27c62ca was reopened by the closure work for three changes (review rows C1,
 C2) and by release 1.2 for the clock gates, the gated test clock branch and the unchanged-entry write (rows
-P2, P3, P6), each with the power breakdown of release 1.1 as its reason.
+P2, P3, P6), each with the power breakdown of release 1.1 as its reason, and after release 1.2 for the report
+queue's bank port (commit 5730aa5), with the records lost under a burst as its reason.
 
 **Figures.** The table comes from the release 1.2 run: `make signoff` on a clean clone of commit cb05348
 (`build/` empty, default thread counts, signoff 1.6d), its `signoff run -j 4 --record`
@@ -122,7 +152,12 @@ What is closed:
 - IR drop and EM at 1.25 times the new peak (`runs/ir_em.rst`), scan shift through the four chains and BIST
   of all 11 banks on the final netlist (`runs/bist_scan.rst`), the views built and read back.
 
-What is open (`signoff/pending`): only the `routing:top_layer` tool row, as listed above. The release 1.2
+What is open at commit dcc5cb3: the hand-off run's sign-off verdict, not yet in (see above); the test modes'
+1,417 hold cells in that run (release 1.2: 1,113); and two mutant survivors that mark gaps in the bench runs
+rather than unreachable logic, a clock gate's test enable and relock at a run count above 16
+(`tb/README.rst`, Mutants).
+
+What is open in release 1.2 (`signoff/pending`): only the `routing:top_layer` tool row, as listed above. The release 1.2
 run's verdict is SIGNOFF OPEN with 27 groups passing. The known limits
 of release 1.2 are listed in `doc/integration.rst`: test mode hold cells (1,113 against release 1.1's 686),
 the least port skew margin on far-sink chains, power, IR and EM as estimates, the spare cells not yet used by

@@ -98,3 +98,22 @@ release 1.2. The test modes therefore need 1,417 cells, 304 more than release 1.
 ``make power_window`` on the final database found the heaviest 1,000 ``clk`` cycles of ``test=workload`` at
 121,000 to 129,700 ns (3,456.8 toggles a cycle, 1.507 times the whole run), the window that
 ``signoff/ddp_chip.toml`` already holds, so the run's own ``power`` group judges it.
+
+The sign-off run started at 00:33 beside the project's own checks. By 00:46 its log
+(``build/signoff.log``) showed these groups passed, with the rest still running:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed        PASS  crossings    15 of 15 items passed
+   PASS  size         2 of 2 items passed          PASS  equiv        6 of 6 items passed
+   PASS  bench        17 of 17 items passed        PASS  parasitics   3 of 3 items passed
+   PASS  structure    6 of 6 items passed          PASS  electrical   37 of 37 items passed
+   PASS  coverage     3 of 3 items passed          PASS  slack        84 of 84 items passed
+   PASS  antenna      1 of 1 items passed          PASS  corners      18 of 18 items passed
+   PASS  placement    3 of 3 items passed          PASS  gatesim      24 of 24 items passed
+   PASS  grid         11 of 11 items passed        PASS  macros       11 of 11 items passed
+
+The own checks passed (``make signoff``'s results file): scan shift through the four chains with both bad
+inputs failing, four-state, BIST on the final netlist in 48.8 us with every result 0 and, with the stuck bit,
+``BIST_RESULT_7`` reading ``0x80000064``. ``signoff run --early`` on the run's placed database (our own run,
+beside it) passed ``sdc``, ``constrained`` and ``exceptions``.

@@ -24,7 +24,8 @@ old RTL and passes on the new. The hand-off run, `make signoff` on a clean clone
 empty, the committed scripts, default thread counts, nothing run by hand; signoff 1.6d), rebuilt every stage
 to the sealed, filled GDS and wrote the flow's timing reports in every mode and corner. Its sign-off run was
 still running at this commit, so neither its verdict nor its power, IR, EM, DRC and LVS figures are in this
-README yet. The flow's figures of that run:
+README yet. The groups that had ended by then passed, `slack` (84 of 84), `gatesim` (24 of 24), `equiv`,
+`crossings` and `electrical` among them, and so did the project's own checks (`runs/report_queue.rst`). The flow's figures of that run:
 
 | figure | hand-off run (commit dcc5cb3) | release 1.2 run (commit cb05348) |
 |---|---|---|

@@ -117,3 +117,10 @@ The own checks passed (``make signoff``'s results file): scan shift through the 
 inputs failing, four-state, BIST on the final netlist in 48.8 us with every result 0 and, with the stuck bit,
 ``BIST_RESULT_7`` reading ``0x80000064``. ``signoff run --early`` on the run's placed database (our own run,
 beside it) passed ``sdc``, ``constrained`` and ``exceptions``.
+
+By 01:06 ``power`` (5 of 5), ``ir`` (2 of 2), ``mutants``, ``rtl`` (7 of 7), ``clocks``, ``sdc`` and
+``constrained`` had passed too, and ``routing`` was open on its ``top_layer`` tool row alone (5 of 6), as in
+release 1.2. The power group's instance table (``power/instances.tsv``) sums to 63.40 mW in the window
+(release 1.2: 63.37 mW). ``make ir_map`` on the run's voltage files gives a worst drop of 3.250 mV (0.271%)
+on VDD and 3.377 mV (0.281%) on VSS (release 1.2: 0.259% and 0.265%), and the maps in
+``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are from it. DRC and LVS were still running.

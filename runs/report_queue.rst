@@ -124,3 +124,11 @@ release 1.2. The power group's instance table (``power/instances.tsv``) sums to 
 (release 1.2: 63.37 mW). ``make ir_map`` on the run's voltage files gives a worst drop of 3.250 mV (0.271%)
 on VDD and 3.377 mV (0.281%) on VSS (release 1.2: 0.259% and 0.265%), and the maps in
 ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are from it. DRC and LVS were still running.
+
+By 02:45 ``lvs`` had passed 26 of 26, and only ``drc`` was still running: the kit's main deck had started at
+01:01 on the filled GDS, and on release 1.2's database it took 7,896 s with eight cores. EM at 1.25 times
+the peak (``em_check``) runs after the sign-off run and had not run. The own checks beside it had all
+passed: the routed floorplan check (utilization 53.8%, no signal wire above Metal5, chains balanced, 106
+spare groups with every logic row point within 130.9 um of one), the clock trunk check (41 trunk nets, every
+wire at least twice the layer minimum) and its bad input, the views (all 9 read-back checks) and their bad
+inputs. The sign-off's equivalence note reads "180 of 27042 compare points rest on 20000 random cycles".

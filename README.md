@@ -23,9 +23,14 @@ cycle lost records at their FIFOs (`runs/report_queue.rst`). The bench run `test
 old RTL and passes on the new. The hand-off run, `make signoff` on a clean clone of dcc5cb3 (`build/`
 empty, the committed scripts, default thread counts, nothing run by hand; signoff 1.6d), rebuilt every stage
 to the sealed, filled GDS and wrote the flow's timing reports in every mode and corner. Its sign-off run was
-still running at this commit, so neither its verdict nor its power, IR, EM, DRC and LVS figures are in this
-README yet. The groups that had ended by then passed, `slack` (84 of 84), `gatesim` (24 of 24), `equiv`,
-`crossings` and `electrical` among them, and so did the project's own checks (`runs/report_queue.rst`). The flow's figures of that run:
+still running at this commit, so it has no verdict yet. Every group that had ended passed, except `routing`,
+open on its `top_layer` tool row alone as in release 1.2: `slack` 84 of 84, `gatesim` 24 of 24, `lvs` 26 of
+26, `power` (63.40 mW in the window by its instance table; release 1.2: 63.37), `ir` (0.271% VDD, 0.281%
+VSS by `make ir_map`), `equiv`, `crossings`, `electrical`, `mutants` and `rtl` among them. The kit's DRC
+deck was still running, and EM at 1.25 times the peak (`em_check`) runs after it. The project's own checks,
+the views and each bad input passed: scan shift, four-state, netlist BIST with and without a fault, the
+routed floorplan check (spare reach 130.9 um), the clock trunk check (41 trunk nets). Details are in
+`runs/report_queue.rst`. The flow's figures of that run:
 
 | figure | hand-off run (commit dcc5cb3) | release 1.2 run (commit cb05348) |
 |---|---|---|

@@ -144,13 +144,12 @@ and all six VSS pads as the only sources.
      -
      - as ``IOVDD``
 
-The core current is the power of the heaviest window of the testbench workload on the release 1.2
-database (121,000 to 129,700 ns; ``signoff run`` at the typical corner in the release 1.2 run,
-``runs/power.rst``): 63.37 mW, which is 52.8 mA at 1.2 V. It includes the pad cells' own 9.47 mW, which
-the drop analysis leaves out (``runs/ir_em.rst``). The share of each pad assumes an even split over the six
-pads. It rests on the banks' typical-only model and on activity without cell delays, and is an estimate.
-The average over the whole workload is lower (37.22 mW in the same run's database; release 1.1: 110.43 mW
-in its window and 88.10 mW over the whole workload).
+The core current is the power of the heaviest window of the testbench workload on the hand-off database
+(121,000 to 129,700 ns; ``signoff run`` at the typical corner in the hand-off run of commit dcc5cb3,
+``runs/report_queue.rst``): 63.40 mW, which is 52.8 mA at 1.2 V. It includes the pad cells' own 8.76 mW,
+which the drop analysis leaves out (``runs/ir_em.rst``). The share of each pad assumes an even split over
+the six pads. It rests on the banks' typical-only model and on activity without cell delays, and is an
+estimate.
 
 The I/O current is an estimate from the board loads, not from a run. ``rpt_clk`` drives 10 pF at 57.5 MHz,
 which is 1.9 mA at 3.3 V. Each of the 17 report data and valid pins changes at most once a beat, at most
@@ -376,18 +375,21 @@ no supply pad lies within 250 um of the corner along either side.
 Known limits
 ------------
 
-Release 1.2 is not signed off while the ``routing:top_layer`` row of ``signoff/pending`` stands. The release
-1.2 run (``make signoff`` on a clean clone of commit cb05348, ``runs/power.rst``) ended in SIGNOFF OPEN with that row alone open:
+The design is not signed off while the ``routing:top_layer`` row of ``signoff/pending`` stands. The hand-off
+run (``make signoff`` on a clean clone of commit dcc5cb3, its sign-off step run again on that run's final
+database by ``make signoff_checks``; ``runs/report_queue.rst``) ended in SIGNOFF OPEN with that row alone
+open:
 
 - The signal-layer check counts the bond pads' TopMetal2 pins as signal wires above Metal5. No signal
   wire or via lies above Metal5 (``make floorplan_check_final`` in the same run).
 - Power, IR and EM figures rest on a typical-corner analysis, with the banks' typical-only models and
   activity from a simulation without cell delays (glitch power left out), and are estimates. The
   pads' own current is left out of the drop analysis.
-- The test modes need 1,113 hold cells (shift 545, capture 568) against release 1.1's 686: capture hold
-  comes from far register tree leaves against the test clock muxes, and some shift cells sit on driver
-  nets that also feed functional paths. Every hold check is met.
+- The test modes need 1,417 hold cells (shift 827, capture 590) against release 1.2's 1,113 and release
+  1.1's 686: capture hold comes from far register tree leaves against the test clock muxes, and some shift
+  cells sit on driver nets that also feed functional paths. Every hold check is met.
 - Registers on far-sink repeater chains across bank rows have the least port skew margin
-  (1.154 ns at most against 1.2 in the release 1.2 run).
+  (1.022 ns at most against 1.2 in the hand-off run).
 - The spare cell groups are in the base layers, but no metal-only ECO has been carried out with them.
-- The equivalence of RTL and netlist rests on random cycles for 158 of 27,045 compare points in the release 1.2 run (180 in a second ``signoff run --only rtl`` on the same netlist).
+- The equivalence of RTL and netlist rests on random cycles for 180 of 27,042 compare points in the
+  hand-off run (158 of 27,045 in release 1.2).

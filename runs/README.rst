@@ -339,8 +339,8 @@ figure the run did not produce.
        against 0 and 0 in the burst
    * - hand-off run: ``make signoff`` on a clean clone of commit dcc5cb3 (report queue change), signoff
        1.6d
-     - routed, filled, sealed GDS; flow timing reports in every mode and corner; sign-off run not ended at
-       the time of this row
+     - routed, filled, sealed GDS; flow timing reports in every mode and corner; its sign-off run stopped
+       before the kit's DRC deck ended (no verdict)
      - +0.109
      - 0
      - +0.053
@@ -348,3 +348,15 @@ figure the run did not produce.
      - 0 (router)
      - 1.134
      - ``report_queue.rst``; ECO's three-corner view -0.234 ns on one scan input, +1.264 ns in one corner
+   * - sign-off step on the hand-off run's final database: ``make signoff_checks`` in the same clone
+       (dcc5cb3), ``signoff run -j 8 --record``, signoff 1.6d
+     - SIGNOFF OPEN, 27 groups pass, routing open on the ``top_layer`` tool row alone; own checks, views,
+       their bad inputs and ``em_check`` passed
+     - +0.109 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - \-
+     - 0 (kit deck)
+     - 1.134
+     - ``report_queue.rst``; ``runs/signoff.csv``; 63.40 mW, IR 0.271% / 0.281%, EM 46% at most; 2 h 14
+       min, the kit's DRC deck 8,009 s

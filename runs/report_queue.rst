@@ -126,9 +126,50 @@ on VDD and 3.377 mV (0.281%) on VSS (release 1.2: 0.259% and 0.265%), and the ma
 ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` are from it. DRC and LVS were still running.
 
 By 02:45 ``lvs`` had passed 26 of 26, and only ``drc`` was still running: the kit's main deck had started at
-01:01 on the filled GDS, and on release 1.2's database it took 7,896 s with eight cores. EM at 1.25 times
-the peak (``em_check``) runs after the sign-off run and had not run. The own checks beside it had all
-passed: the routed floorplan check (utilization 53.8%, no signal wire above Metal5, chains balanced, 106
-spare groups with every logic row point within 130.9 um of one), the clock trunk check (41 trunk nets, every
-wire at least twice the layer minimum) and its bad input, the views (all 9 read-back checks) and their bad
-inputs. The sign-off's equivalence note reads "180 of 27042 compare points rest on 20000 random cycles".
+01:01 on the filled GDS. The own checks beside it had all passed: the routed floorplan check (utilization
+53.8%, no signal wire above Metal5, chains balanced, 106 spare groups with every logic row point within
+130.9 um of one), the clock trunk check (41 trunk nets, every wire at least twice the layer minimum) and its
+bad input, the views (all 9 read-back checks) and their bad inputs. The sign-off run was then stopped
+before its DRC deck ended, so it gave no verdict, and EM (``em_check``, which reads that run's current
+files) did not run.
+
+Sign-off on the final database
+------------------------------
+
+``make signoff_checks`` in the same clone (commit dcc5cb3, the run's ``build/`` as it stood) ran the whole
+sign-off step again on the run's final database, from 03:07 UTC: ``signoff run -j 8 --record``, which wrote
+``runs/signoff.csv``, with the own checks, the views and their bad inputs beside it and ``em_check`` after
+it. The sign-off run ended at 05:20 (2 h 14 min) with:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ddp_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its results file (``build/signoff.results``):
+
+.. code-block:: text
+
+   PASS  own_checks              PASS  views
+   PASS  own_bad_inputs          PASS  views_bad
+   PASS  floorplan_check_final   OPEN  sign-off run: SIGNOFF OPEN ..., misses in signoff/pending
+   PASS  clock_trunk_check       PASS  em_check
+   PASS  clock_trunk_check_bad
+
+Every group passed except ``routing``, open on its ``top_layer`` tool row alone (5 of 6), as in release 1.2.
+``drc`` passed 3 of 3 in 8,009 s: 0 violations of the kit's deck with fill, and 920 Pad.fR markers inside
+the kit's pad cells, where a bond pad meets its I/O cell, which the check does not count. ``lvs`` passed 26
+of 26, ``slack`` 84 of 84 (setup +0.109 ns, hold +0.053 ns), ``gatesim`` 24 of 24, ``electrical`` 37 of 37,
+``clocks`` 32 of 32 (clock slew 141.8 ps at the typical corner, port skew 1.022 ns at most against 1.2),
+``power`` 5 of 5 (63.40 mW in the window, 8.76 mW of it in the pad cells), ``ir`` 2 of 2 (0.271% VDD at
+``clkfar_388281``, 0.281% VSS at ``clkbuf_2_0_1_core_clk``), ``coverage`` (lines 100%, branches 98.9%),
+``mutants`` (26 of 30, 16 of 20, the same survivors as in ``tb/README.rst``) and ``rtl`` 7 of 7, whose note
+reads "180 of 27042 compare points rest on 20000 random cycles". ``lock`` is not applicable in a clone
+without the locked limits beside it; ``signoff run --only lock`` in the working tree passed 3 of 3.
+
+The sign-off's ``synth_cells`` reads 44,507 on the run's synthesis netlist (43,143 without buffers and ties
+in its ``size`` check), where the flow's synthesis report counts 44,538 (43,231).
+
+``em_check`` on that run's current files, at 1.25 times the currents and against 60% of the LEF's
+``DCCURRENTDENSITY``, found no item over the limit. The worst was 0.2783 mA/um on a Metal1 cell pin, 46% of
+the limit; Metal1 rails reached 0.1953 mA/um (33%), TopMetal1 0.8157 mA/um (9%), the vias at
+most 6% (TopVia2). Release 1.2: 52% at most, on a Metal1 cell pin.
